@@ -1,0 +1,801 @@
+Helsingor-WRP specification
+===========================
+
+Helsingor-WRP is the beam-racing warp engine of the headset display processor,
+one for each eye. Just before the panel scans out each 16-line band, it warps
+that band of the eye buffer through a lens and pupil-swim mesh, corrected for
+the head pose and pupil position extrapolated to the band's emission time, and
+sends the result to the display PHY. It is one flat block, ``wrp``, in ASAP7 at
+1188 MHz, with 20 SRAM macros and about 48,000 standard cells.
+
+What you see at the ports and registers, including the arithmetic that sets
+every output pixel, is in the Helsingor-WRP interface. This document describes
+how the block is built and derives its sizes and margins. The reference model,
+``model/wrp_model.py``, is bit-exact for the pixel path and models the
+scheduler at the level of tile reads. Figures marked as model estimates come
+from its runs, listed in `What was run`_.
+
+Band arithmetic
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - core_clk
+     - 1188 MHz, 841.75 ps
+     - twice the 594 MHz pixel clock
+   * - line
+     - 2250 pixel clocks, 4500 core cycles, 3.788 us
+     - total timing 2250 × 2200
+   * - band
+     - 16 lines, 72,000 core cycles, 135 bands a frame
+     - 2160 / 16
+   * - pixels a band
+     - 34,560, which take 34,560 cycles at one a cycle
+     - under the 36,000 cycles, half a band, that the throughput limit allows
+   * - link drain
+     - 0.5 pixel a core cycle in active video, 0.48 averaged over a line
+     - one pixel a lane clock, 2160 pixels in 4500 cycles
+   * - active link time of a band
+     - 16 × 4320 = 69,120 core cycles
+     - the band's pixels at the link rate
+   * - output FIFO
+     - 512 pixels, 256 words of two pixels
+     - 2 × 128 words of 64 bits
+   * - FIFO reserve
+     - 480 pixels, 960 core cycles of link time
+     - 512 less 32 places kept for pixels in flight
+
+The warp runs at up to twice the link's rate, so in normal operation the
+output FIFO fills and back-pressure holds the warp to the link's rate. The
+margin against a stalled fetch is therefore the FIFO's reserve of 960 cycles,
+not the spare half of the band. The spare half of the band only sets how fast
+the FIFO refills after a stall.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Module
+     - Clock
+     - Job
+   * - ``wrp_sched``
+     - core
+     - panel timing, band start and deadline, fetch walker, tag table of
+       TAG_ENTRIES entries, 12-port tag compare, replay queue, pipeline stall
+   * - ``wrp_pose``
+     - fab, core
+     - newest pose sample, linear extrapolation to a band's emission time
+   * - ``wrp_blend``
+     - core
+     - mesh reads, four-way blend of two vertex rows, pose correction, band
+       mesh writes
+   * - ``wrp_coord``
+     - core
+     - band mesh memories, cell setup, walker and pixel coordinate streams,
+       bank keys
+   * - ``wrp_xbar``
+     - core, fab
+     - tile cache, bank read addresses, texel select and 2 × 2 parity crossbar
+   * - ``wrp_filter`` × 3
+     - core
+     - bilinear filter of one color, 8-bit texels to 10-bit values
+   * - ``wrp_ofifo``
+     - core
+     - pixel packing and output FIFO over two macros
+   * - ``wrp_link``
+     - core
+     - launch flops, lane clock dividers, sync and parity bits, black fill
+   * - ``wrp_fetch``
+     - fab, core
+     - AXI read master, tile fills into the cache, mesh beats to the core
+   * - ``wrp_regs``
+     - reg, core
+     - register port, configuration push and status sampling
+
+Every cell that is not plain logic sits behind a wrapper. ``wrp_sram_1r1w``
+holds a fakeregfile_128x64, ``wrp_sram_basis`` a fakeram_256x64 and
+``wrp_sram_band`` a fakeram7_64x256. ``wrp_clock_gate`` holds an ICGx1,
+and ``wrp_clock_mux``, ``wrp_sync``, ``wrp_reset_sync``, ``wrp_reset_fanout``
+and ``wrp_async_fifo`` hold the clock selection, the reset synchronizers and
+every crossing. Each macro
+wrapper has its own simulation model with the LEF's port names, because the
+platform's models do not match these macros.
+
+Tiles and meshes come in from the north, cache reads go down into the filters,
+pixels go east to the link, and the meshes run along the south.
+
+Pixel pipeline
+--------------
+
+The pipeline takes one output coordinate a core cycle and writes one pixel a
+cycle into the output FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Stage
+     - Unit
+     - Work
+   * - C0
+     - wrp_coord
+     - the pixel stream issues the band's next pixel
+   * - C1, C2
+     - wrp_coord
+     - six accumulators (U and V of three colors), clamp, integer and fraction
+   * - C3
+     - wrp_coord
+     - 12 bank keys (tile, half, lane)
+   * - C4
+     - wrp_sched
+     - input select (C3 or the replay queue head), tag compare against every
+       entry
+   * - C5
+     - wrp_sched
+     - hit encode to slot numbers, miss into the replay queue, stall
+       registered
+   * - C6
+     - wrp_xbar
+     - bank read addresses registered into the 12 macros
+   * - C7
+     - wrp_xbar
+     - read data registered, 768 bits, entry release reported
+   * - C8
+     - wrp_xbar
+     - lane select and 2 × 2 parity crossbar
+   * - C9 to C11
+     - wrp_filter
+     - horizontal blend, vertical blend, rounding to 10 bits
+   * - C12
+     - wrp_ofifo
+     - two pixels packed into one 64-bit word
+   * - C13
+     - wrp_ofifo
+     - macro write registers, the word is written at the end of the cycle
+
+The first coordinate's pixel reaches the FIFO in the word that it shares with
+the second pixel. Pixel 0 is in C0 in cycle 0 and pixel 1 in cycle 1, so the
+word is in the write registers in cycle 14 and written at that cycle's closing
+edge, which is the 15 cycles that the deadline arithmetic assumes. No stage
+holds more than one multiply or one 24-bit carry chain.
+
+The C7 stage rests on the macro's 218 ps clock-to-output plus a 10% derate, from
+a typical-only Liberty view, so its slack is an estimate until the macros have
+corner models.
+
+Tile cache
+~~~~~~~~~~
+
+Each color plane has four banks, one for each parity (x mod 2, y mod 2), so a
+2 × 2 footprint reads exactly one texel from each bank of its color. The bank
+of color c and parity (px, py) is number ``c × 4 + py × 2 + px``. A bank word
+holds eight texels of one tile half, the two rows of parity py times the four
+columns of parity px. Slot s of the cache is words 2s (half 0) and 2s+1
+(half 1) of every bank, so the 128-word banks hold 64 tiles. The texel in tile
+column x and row y (0 to 7) lies in lane ``{y[1], x[2:1]}`` of its word.
+
+A tile read beat carries one half of one color, four rows of eight texels, and
+writes one word in each of that color's four banks, so fills need no staging.
+Bank (px, py) takes beat byte ``8r + x`` into lane ``{r[1], x[2:1]}`` for every
+row r with ``r[0] = py`` and column x with ``x[0] = px``.
+
+For a pixel's footprint of one color, the bank of parity (px, py) reads
+column ``x = u0`` if ``u0[0] = px`` and ``u0 + 1`` otherwise, and row
+``y = v0`` if ``v0[0] = py`` and ``v0 + 1`` otherwise. Its key is
+``{x[11:3], y[11:3], y[2], {y[1], x[2:1]}}``, tile column, tile row, half and
+lane. The crossbar takes t00 from bank ``(u0[0], v0[0])``, t10 from
+``(~u0[0], v0[0])``, t01 from ``(u0[0], ~v0[0])`` and t11 from
+``(~u0[0], ~v0[0])``.
+
+Fence
+~~~~~
+
+Each tag entry holds one tile (tile column and row) and a state for each of
+its six (half, color) pairs: absent, requested or valid. No tile ever has two
+entries. The compare at C4 matches each of the 12 keys against every entry
+and hits only where the state of that key's half and color is valid.
+
+A miss found at C4 in cycle t reaches every pipeline enable in cycle t+2
+through a registered and replicated stall. The missing pixel and the pixels
+that reach the compare before the stall lands, at most three, are kept in
+order in the replay queue in front of the compare, which tries its head again
+every cycle. Stages C5 to C13 restart two cycles after the head hits. Stages C0
+to C3 restart only once the queue is empty, so the queue never holds more than
+one stall's pixels. Output back-pressure uses the same enables. The output FIFO
+asserts almost-full while fewer than 16 words (32 pixel places) are free, which
+covers the 14 stages from C0 to C13, the three queue entries, the two cycles
+that the stall takes to land and the registered almost-full flag.
+
+``wrp_sched`` drives ``front_en`` (C0 to C3) and ``back_en`` (C5 to C13). Stage
+data registers sit behind ``wrp_clock_gate`` cells, so the stall drives a few
+dozen clock gates, not thousands of flop enables. Valid bits run on the free
+clock, so that an abandon can clear them during a stall. A bank read is enabled
+only with its stage, and the macro holds its read data while the read enable is
+low, so a stall never replaces data in flight.
+
+Every pixel carries its band's two-bit tag. Abandoning a band clears the valid
+bit of every pixel of that band in every stage, the replay queue and the pack
+register, stops the walker and the pixel stream if they are still on it, and
+frees every entry whose last use is in that band. An entry with a read still
+outstanding is freed when the read completes, because an entry is never
+reallocated while a fill for it is in flight.
+
+Fetch walker
+~~~~~~~~~~~~
+
+The walker runs ahead of the pixel stream one span of eight output pixels at a
+time. For each span, ``wrp_coord`` gives the walker the smallest and largest u0
+and v0 of each color over the span, computed with exactly the pixel
+arithmetic. Because u and v are linear within a cell and a span never crosses a
+cell, these are the clamped values at the span's first and last pixels. The
+span's footprint of one color is columns u_min to u_max+1 and rows v_min to
+v_max+1. The walker looks up every tile that the three footprints touch, one
+lookup a cycle on its own search port, in order of tile column and then tile
+row. For a resident tile it requests every needed (half, color) that is
+absent, into the same slot. For a new tile it allocates a free entry and
+requests every needed (half, color). Each entry records the last span (band
+tag and span number) that needs it. The entry is freed when the last pixel of
+that span passes C7. If a lookup and a release meet on one entry in one cycle,
+the lookup wins and the entry stays.
+
+The walker never needs the entries of the pixels that a stall has frozen. When
+a pixel of span W misses at C4, the pixels in C5, C6 and the replay queue can
+belong to span W−1, whose entries cannot be released until the miss resolves.
+If span W still has tiles to allocate, only entries of spans up to W−2 can be
+freed. The walker therefore asserts that no span touches more than a quarter of
+the table's entries, so that two spans in flight and the span being walked
+always fit.
+
+The walker's lead is the table less the entries held by the pixels in flight.
+With the span at C7 holding two tile columns and up to one more span between
+C4 and C7, a line whose footprint touches n tile rows in each column gives a
+lead of ``L = TAG_ENTRIES / n − 3`` spans.
+
+Mesh limits
+~~~~~~~~~~~
+
+The quarter-table rule bounds how steep, how large and how far apart in color
+a band mesh may be. With a span of eight pixels at scale k (eye buffer texels
+a panel pixel along a line, the mesh's magnification from panel to eye buffer)
+and slope s (eye buffer rows a panel pixel along a line), one color's
+footprint spans ``7k + 2`` columns and ``7s + 2`` rows before rounding. The
+union over the colors adds their spread. At the worst alignment, w texel
+columns or rows touch ``floor((w + 6) / 8) + 1`` tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - TAG_ENTRIES 48 to 64
+     - TAG_ENTRIES 32 to 47
+   * - scale, texels a pixel, ``|du/dx|``
+     - 1.25
+     - 1.25
+   * - slope, rows a pixel, ``|dv/dx|``
+     - 0.25
+     - 0.25
+   * - color spread in u, texels
+     - 12
+     - 12
+   * - color spread in v, texels
+     - 12
+     - 4
+   * - worst span footprint
+     - 4 tile columns × 3 tile rows = 12 tiles, a quarter of 48
+     - 4 × 2 = 8 tiles, a quarter of 32
+
+The limits apply to every line of every cell of the blended, pose-corrected
+band mesh, so the calibrated meshes must leave room for the largest pose
+rotation. A band that breaks them can stall for lack of entries, and then goes
+out black at its deadline, and the next band runs normally. The lens case's
+colors lie up to 6 texels apart in v (in integer parts), inside the 64-entry
+limits and outside the 32-entry ones, and its spans still touch at most 6
+tiles.
+
+Fetch budget
+~~~~~~~~~~~~
+
+The fetch unit is one half of one color of one tile, one 32-byte beat. A pixel
+reads source rows v0 and v0+1, so it needs both halves of a tile when v0 mod 8
+is 3, and the lower half of one tile and the upper half of the next when v0
+mod 8 is 7. Whole-tile reads would cost 16 lines × about 300 tiles × 6 beats,
+28,800 beats a band. Because the walker's lead is less than a line, every line
+reads its own halves again.
+
+At 800 MHz the AXI returns at most one beat a fab cycle, 0.673 beat a core
+cycle or 5.39 beats a span at one pixel a cycle. The table gives the tile beats
+of band 0 of three meshes, as the model counts them with the walker at full
+lead (model estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh
+     - Scale
+     - Slope
+     - Spread u, v
+     - Beats a band
+     - Beats a span
+     - AXI time, core cycles
+   * - level identity
+     - 1.00
+     - 0
+     - 0, 0
+     - 16,200
+     - 3.75
+     - 24,057
+   * - lens case (tests/cases/lens_mesh)
+     - 1.11
+     - 0.18
+     - 6, 6
+     - 19,703
+     - 4.56
+     - 29,259
+   * - steepest allowed, uniform over the band
+     - 1.25
+     - 0.25
+     - 12, 12
+     - 30,840
+     - 7.14
+     - 45,797
+
+Each color's half tiles have their own state, so chromatic separation does not
+multiply the beats. With one state a half for all three colors, every half that
+any color touches would be read for all three, and the steepest allowed band
+would need 69,936 beats (model estimate), 103,900 core cycles of AXI time, more
+than the band's 72,000. With separate states the three colors need 10,288, 10,288 and 10,264
+beats.
+
+A band at the steepest allowed geometry is bound by AXI bandwidth. It takes
+about 45,800 cycles, within the band's active link time of 69,120 cycles, so
+it meets its deadline but not the 36,000-cycle throughput limit. At 64 entries
+and a 100 fab cycle round trip, the throughput limit holds for meshes whose
+lines need at most about 5.3 beats a span, averaged over stretches of about 60
+spans. The lens case needs 4.56 on average. The model reports the beats of any
+band mesh (``python3 model/wrp_model.py beats``). It assumes the walker at full
+lead, so a tile that a later span touches again within the
+lead is still resident. A pixel stream that runs closer behind the walker frees
+entries sooner and can read more. In the lens case at full width a tile is
+touched only by consecutive spans of one line, so FETCH_BEATS should equal the
+model's count.
+
+Tolerated fabric round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric round trip is the time from the AR handshake of a tile read to its
+R beat at the ports. The block adds about 14 core cycles of its own (the
+request crossing, the cache write and the completion crossing). When the FIFO
+is full, back-pressure holds the pipeline at the link's rate, 0.48 pixel a
+cycle over a line, and a read that the walker requests L spans ahead lands in
+time if
+
+    round trip + 14 ≤ 8L / 0.48.
+
+A line whose footprint touches two tile rows in every column holds half the
+lead. Such a line runs slower than the link, and it drains the FIFO by
+``0.48 T − 2160`` pixels while it takes T cycles. The line is allowed to drain
+at most the 480-pixel reserve, so ``T ≤ 5500`` cycles, and the line runs at
+``8L₂ / (round trip + 14)`` pixels a cycle. Hence
+
+    round trip + 14 ≤ 8L₂ × 5500 / 2160 = 20.4 L₂.
+
+For a level identity mesh, lines 7 and 15 of every band straddle a tile row,
+with ``L₂ = TAG_ENTRIES / 2 − 3``. At 64 entries ``L₂ = 29`` and the round
+trip may be 577 core cycles (486 ns). At 32 entries ``L₂ = 13`` and it may be
+251 core cycles (211 ns). The lines that touch one tile row allow about
+1000 cycles at 64 entries, so they do not set the limit.
+
+The model simulates the walker, the table, an in-order fabric at full
+bandwidth with a fixed round trip, the pixel stream with its stalls, the FIFO
+and the link over two consecutive bands, and finds the longest round trip with
+no late pixel. Its figures lie within 8% of the derivation (model
+estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh
+     - TAG_ENTRIES 64
+     - TAG_ENTRIES 32
+   * - level identity
+     - 603 core cycles, 508 ns, 406 fab cycles
+     - 270 core cycles, 227 ns, 182 fab cycles
+   * - lens case
+     - 559 core cycles, 471 ns, 376 fab cycles
+     - 254 core cycles, 214 ns, 171 fab cycles
+   * - steepest allowed
+     - 270 core cycles, 227 ns, 182 fab cycles
+     - 189 core cycles, 159 ns, 127 fab cycles
+
+The integration requirement on the fabric is the steepest allowed row for the
+chosen size: a tile read must return within 180 fab cycles (225 ns) at 64
+entries, or 125 fab cycles (156 ns) at 32, under the block's own load.
+
+The testbench checks the limit on the lens case with a fabric of fixed round
+trip and full bandwidth. At 64 entries it runs 330 fab cycles (413 ns), with no
+late band, and 450 fab cycles (563 ns), in which band 0 must be late. At 32
+entries it runs 150 and 205 fab cycles. The model finds the first late pixel at
+pixel 2685 of band 0 in both late runs. The points lie 12% under and 20% over
+the model's limit, which leaves room for a difference between the model and the
+RTL in the block's own cycles.
+
+Throughput
+~~~~~~~~~~
+
+Apart from the band's first read, whose round trip falls before the first
+coordinate, the pixel stream stalls where the walker's lead does not cover the
+round trip at one pixel a cycle, and where the AXI cannot deliver a span's
+beats in eight cycles. BAND_CYCLES is measured with CTRL.bp_off set, because
+back-pressure would otherwise hold the warp to the link's rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh, fabric round trip 100 fab cycles (125 ns)
+     - TAG_ENTRIES 64
+     - TAG_ENTRIES 32
+   * - level identity
+     - 34,871
+     - 37,130
+   * - lens case
+     - 34,588
+     - 46,003
+   * - steepest allowed
+     - 45,806
+     - 56,352
+
+These are model estimates of BAND_CYCLES for band 0. The sustained workload
+runs the lens case with a fabric round trip of 100 fab cycles. The longest
+round trip that keeps BAND_CYCLES within 36,000 is a second requirement on the
+fabric, tighter than the one for the deadline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh
+     - TAG_ENTRIES 64
+     - TAG_ENTRIES 32
+   * - level identity
+     - 197 fab cycles (246 ns)
+     - 79 fab cycles (99 ns)
+   * - lens case
+     - 158 fab cycles (198 ns)
+     - 65 fab cycles (81 ns)
+
+At 32 entries the lens case needs a round trip under 81 ns, because its corner
+spans touch two tile rows and more than one tile column, which cuts a lead
+that is already half as long. The requirements accept 32 to 64 entries on the
+ground that the pixel rate is unchanged, and that holds at 32 only for a
+fabric that answers within about 80 ns. The table size therefore stays at 64
+unless a trial synthesis shows that 64 entries cannot be built.
+
+Among level meshes, scale 1 is the worst case. Every fourth line has
+v0 mod 4 = 3 along its whole length and needs 6 beats a span, 8.9 core cycles
+of AXI time, and lines 7 and 15 also hold half the lead.
+
+Mesh path
+~~~~~~~~~
+
+The blend for band b+1 starts at band b's warp start. It asks ``wrp_pose`` for
+the pose and pupil extrapolated to band b+1's emission time, selects the four
+meshes, and reads vertex rows b+1 and b+2 of each, eight bursts of 12 beats, 96
+beats in all. A vertex row of 31 vertices (372 bytes) lies in a 512-byte record
+so that it never crosses a 4 KB boundary. The basis memories hold one mesh
+each, words 0 to 47 for the top row (beat k in words 4k to 4k+3) and 48 to 95
+for the bottom row. The blend then writes one word a vertex into the idle half
+of the ping-pong band mesh, the half of the band counter's bit 0. The word
+holds the top row's six values in bits ``16j`` to ``16j+15`` for j = 0 to 5,
+the bottom row's for j = 6 to 11, and zeros above.
+
+The blend's writes wait until the band that last used that half has released
+it, which happens when the walker and the pixel stream have both finished its
+last line. Band b's stream can still run when band b+1's warp start arrives,
+because a back-pressured band finishes about 1000 cycles before its link time
+ends and band b+1's warp start is 4000 cycles earlier. The half that band b+2
+uses is band b's, so the blend for b+2, started at b+1's warp start, waits for
+band b's release. The blend for band b+1 finds its half released long before
+band b+1's warp start.
+
+A fab reset during the mesh reads discards the partial rows, and the blend
+issues every read of the band again once ``fab_alive`` rises.
+
+Output FIFO and link
+~~~~~~~~~~~~~~~~~~~~
+
+An output FIFO word holds the first pixel in bits 29:0, the second in 59:30, the
+band mark in bit 60 (set in the first word of a band), the band tag in bits 62:61
+and 0 in bit 63. A band's pixel count, 16 × H_ACTIVE, is even, so no word is
+half full.
+
+``wrp_link`` reads a word every second pixel and launches each lane's two unit
+intervals on successive core_clk edges. At a late event the FIFO is empty by
+definition, so only the words written in the few cycles before the abandon
+takes effect can remain, and the link discards them during the black
+remainder.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Role
+   * - ``core_clk``
+     - port, east
+     - 0.8417 ns
+     - pipeline, SRAM reads, link launch
+   * - ``lnk_clk0`` to ``lnk_clk2``
+     - generated at those output ports
+     - 1.6835 ns
+     - core_clk divided by 2, forwarded, no internal sinks
+   * - ``fab_clk``
+     - port, north
+     - 1.25 ns
+     - AXI, pose input, cache writes, asynchronous
+   * - ``reg_clk``
+     - port, west
+     - 5.0 ns
+     - register port, asynchronous, always on
+   * - ``scan_clk``
+     - port, west
+     - 10.0 ns
+     - scan shift only
+
+Setup uncertainty is 25 ps on core_clk and 3% on the others, and hold
+uncertainty is 8 ps. The lane clocks carry core_clk's 25 ps, because they are
+core_clk's own edges through a divider, which adds no jitter of its own.
+
+The modes are ``func`` and ``shift``. A ``wrp_clock_mux`` at each of the core,
+fab and reg roots selects ``scan_clk`` when ``scan_mode`` is 1, and each mode's
+SDC defines only its own clocks and holds ``scan_mode`` and ``scan_en`` by case
+analysis.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - How
+   * - fab
+     - core
+     - pose samples, fill completions (slot, half, color), mesh beats
+     - ``wrp_async_fifo`` with Gray pointers
+   * - core
+     - fab
+     - tile and mesh read requests
+     - ``wrp_async_fifo``
+   * - reg
+     - core
+     - configuration push
+     - request and acknowledge handshake with held data
+   * - core
+     - reg
+     - status samples
+     - request and acknowledge handshake with held data
+
+Every crossing path is bounded by a set_max_delay of at most one core_clk
+period. A foreign signal is first sampled only in ``wrp_sync``. Each async FIFO
+side holds its own side in reset while it does not see the other side alive,
+so a reset of one side alone flushes both. The cache is written on fab_clk and
+read on core_clk. A half is read only after its completion has crossed through
+an async FIFO, which follows the cache write by at least two core cycles.
+
+Resets
+~~~~~~
+
+``core_rst_n``, ``fab_rst_n`` and ``reg_rst_n`` are asserted asynchronously
+and released through ``wrp_reset_sync``, two DFFASRHQNx1 flops that are not
+scanned and are held released in scan mode. Every other flop has a synchronous
+reset or none, because no ASAP7 scan flop has an asynchronous one. The
+synchronized core reset fans out through two levels of replicated registers,
+since one net cannot reach every core flop in 842 ps.
+
+The minimum reset length follows from the longest chain that one reset must
+clear. A reset must pass its own synchronizer and fan-out (4 cycles of its
+clock), reach the far side of every crossing as a synchronized alive bit
+(2 cycles of the far clock), and let the far side flush (2 more). For the core
+reset seen by the register domain this is 4 × 0.84 ns + 4 × 5 ns, about
+23 ns, and the register reset seen by the core takes the same. The specified
+100 ns (20 reg_clk cycles) is four times the longest chain. What each reset
+alone does is given in the interface's section "Resets".
+
+Scan
+~~~~
+
+Every flop outside the synchronizers is a scan flop, in 16 chains that do not
+mix clock domains. The scan outputs are gated by ``scan_mode``, so they are 0
+in ``func``. The platform lists the scan flops and ICGx1 as don't-use, so the
+flow overrides that list and marks DFFHQx4, which has no scan twin, instead.
+
+Link timing
+~~~~~~~~~~~
+
+Each lane's data must change within ±40 ps of its lane clock's edges at the
+pins, at SS and FF. The setup uncertainty of 25 ps leaves data minus clock at
+most +15 ps at SS, and the 8 ps hold uncertainty leaves it at least −32 ps.
+With one buffer at each port, the four pairings of data and clock edges and
+5% OCV spread a lane's data minus clock over about ±20 ps at SS. The center of
+that spread must therefore lie between −12 and −5 ps, which is a designed lag
+of about 6 to 11 ps on each lane clock's path at SS. Taken as 3% of the lane
+period (50.5 ps), the uncertainty would have left 21.5 ps, narrower than the
+24 to 41 ps spread of any standard-cell output stage at SS.
+
+Every launch flop and port buffer of the link is the same cell, the 21 launch
+flops (18 data and 3 dividers) sit next to their pins on one clock leaf, the
+flop-to-pin wires are equal, and repair leaves these cells alone. UI0 and UI1
+of a lane are launched by core_clk rising edges, with the lane clock's divider
+launched by the same edges.
+
+Floorplan
+---------
+
+The core is 232 × 145 um (33,640 um²), width over height 1.6 with the long
+edge north. At 56% utilization, standard cells, taps and macros fill
+18,840 um². The macros take 9,854 um², which leaves about 8,980 um² for
+cells and taps, against 7,960 to 8,360 um² of cells estimated at 64 entries
+after repair. The floorplan script finds every macro and pin by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 13 64
+
+   * - Macros
+     - Count
+     - Size, um
+     - Placement
+   * - tile cache
+     - 12
+     - 8.36 × 33.6
+     - north row, directly below a fab_clk strip of 15 um along the north
+       edge, in six mirrored pairs from west to east (R0 R1, R2 R3, G0 G1,
+       G2 G3, B0 B1, B2 B3), so that each color's two pairs sit above that
+       color's filter
+   * - output FIFO
+     - 2
+     - 8.36 × 33.6
+     - flush with the east edge at its south end, stacked, pin edges west,
+       below the link's launch flops
+   * - basis mesh rows
+     - 4
+     - 16.72 × 42.0
+     - flush with the south edge in the west half, two mirrored pairs, beside
+       ``wrp_blend``
+   * - band mesh
+     - 2
+     - 33.25 × 46.8
+     - flush with the south edge east of the basis memories, one mirrored pair,
+       beside ``wrp_coord``
+
+Within a pair the two pin edges face a shared channel of 15 um, so the
+channel's rows get taps and room for hold buffers. Pairs stand back to back.
+Any other channel between macros narrower than 14 um is blocked to placement.
+The six cache pairs take 6 × (2 × 8.36 + 15) = 190.3 um, which leaves 41.7 um
+for the west end (``wrp_regs``, ``wrp_pose``) and the east end
+(``wrp_link``). The cache row spans y = 96.4 to 130 um and the south macros
+reach y = 46.8 um, so the logic band between them, which holds the tag
+compare, the bank addresses, ``wrp_coord``, the crossbar and the filters, is
+49.6 um tall. The south row takes 2 × (2 × 16.72 + 15) + (2 × 33.25 + 15) =
+178.4 um with a 14 um gap between the groups.
+
+.. code-block:: text
+
+       north: axi_*, pose_*, fab_clk, fab_rst_n
+      +----------------------------------------------------------------+
+      | wrp_fetch strip (fab_clk), 15 um                               |
+      | [R0|R1][R2|R3] [G0|G1][G2|G3] [B0|B1][B2|B3]       tile cache  |
+      | wrp_sched tag compare and bank addresses under the cache       |
+    W | wrp_regs  wrp_coord  wrp_xbar, filters R | G | B   wrp_link    | E
+      | wrp_pose  wrp_blend                     wrp_ofifo      [F0]    |
+      | [basis 0|1][basis 2|3]   [band A|band B]               [F1]    |
+      +----------------------------------------------------------------+
+       west: reg_*, scan_*, reg_clk, scan_clk, reg_rst_n
+       east: lnk_*, core_clk, core_rst_n
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - north
+     - ``axi_*`` (313), ``pose_*`` (130), ``fab_clk``, ``fab_rst_n``
+     - 445
+   * - west
+     - ``reg_*`` (83), ``scan_*`` (34), ``reg_clk``, ``scan_clk``,
+       ``reg_rst_n``
+     - 120
+   * - east
+     - ``lnk_clk0`` to ``lnk_clk2``, ``lnk_d0`` to ``lnk_d2`` (21),
+       ``core_clk``, ``core_rst_n``
+     - 23
+
+The 445 north pins leave 0.52 um a pin along the 232 um edge, and go on the
+vertical layers M5 and M7. The west and east pins go on M4 and M6. The lane
+pins sit together at the middle of the east edge, above the FIFO, with
+``core_clk`` beside them. Signal routing uses M1 to M7, and M8 and M9 carry
+only power.
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Target at SS
+   * - core_clk
+     - skew at most 80 ps, insertion at most 350 ps
+   * - link leaf of core_clk
+     - about 60 ps below the rest of the tree, inside the 80 ps skew
+   * - lnk_clk0 to lnk_clk2
+     - at most 420 ps from the core_clk pin to each lane pin, lanes within
+       150 ps of each other, designed lag of 6 to 11 ps against their data
+   * - fab_clk
+     - skew at most 80 ps, insertion at most 300 ps
+   * - reg_clk
+     - skew at most 150 ps, insertion at most 500 ps
+   * - scan_clk
+     - shift only, balanced for hold at FF
+
+Sinks 255 um from the east core_clk pin sit at about 285 ps, so a balanced link
+leaf would put the lane clocks at 403 to 423 ps. The link leaf needs about 120
+to 140 ps from its clock pin to the lane pin, so it gets its own insertion
+target. The cache read clocks and the other SRAM clocks hang on the register
+tree, not on a separate macro tree. The fab_clk insertion target leaves about
+300 ps of the 652 ps that an AXI output has inside the block (1250 ps less the
+560 ps outside and 37.5 ps of uncertainty) for the launch flop and the port
+buffer.
+
+Power grid
+~~~~~~~~~~
+
+The rails are on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9, fed
+from bump positions on M9 at a 40 um pitch, 24 positions over the core in a
+checkerboard of VDD and VSS. The block is flat, so the whole 3% static IR drop
+of each rail belongs to its own grid. It is shared as 1.0% in the rails, 1.0%
+in the straps and vias below M8, 0.5% in the M8 and M9 mesh, and 0.5% held in
+reserve.
+
+The macro powers at full rate are 1.2 mW for each 128 × 64 macro, 2.0 mW for
+each 256 × 64 and 2.5 mW for each 64 × 256, 29.8 mW in all, which are estimates
+because they rest on typical-only models. The cache row carries 14.4 mW in
+about 6,400 um², the densest load in the block, so the straps over it are
+placed at the pitch that holds that region inside its share. Cell power comes
+from the sustained workload's activity. Until that figure exists, the grid is
+sized for 100 mW in all (about 143 mA at 0.7 V), which is an estimate.
+
+What was run
+------------
+
+The figures above marked as model estimates come from these runs of the
+reference model, on one CPU thread each.
+
+.. code-block:: text
+
+    python3 model/wrp_model.py beats
+    python3 model/wrp_model.py round-trip
+    python3 model/wrp_model.py band-cycles --fab-cycles 100
+    python3 model/wrp_model.py throughput
+    python3 model/wrp_model.py late --tags 64 330 450
+    python3 model/wrp_model.py late --tags 32 150 205
+
+The model's scheduler is transaction-level. It takes the block's own cycles
+as 6 core cycles from request to AR and 8 from R beat to completion, a miss
+penalty of 2 cycles, and 9 stages from the compare to the FIFO write, and it
+leaves out the 96 mesh beats a band. No RTL simulation, synthesis, placement
+or Murphi model was run for this document, so the cell area, the utilization
+and every timing figure other than the model's are plan figures.

@@ -1,0 +1,1348 @@
+// Helsingor-WRP top-level testbench
+
+`timescale 1ns/1ps
+
+module wrp_tb;
+  import wrp_tb_pkg::*;
+
+  // Clocks, resets and scan
+  logic core_clk = 0;
+  logic fab_clk = 0;
+  logic reg_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 1;
+  logic fab_rst_n = 1;
+  logic reg_rst_n = 1;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // Fabric port
+  logic axi_arvalid;
+  logic axi_arready;
+  logic axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+
+  // Pose stream
+  logic pose_valid;
+  logic pose_ready;
+  logic [127:0] pose_data;
+
+  // Register port
+  logic reg_req = 0;
+  logic reg_ack;
+  logic reg_wr = 0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+
+  // Link
+  logic lnk_clk0;
+  logic lnk_clk1;
+  logic lnk_clk2;
+  logic [5:0] lnk_d0;
+  logic [5:0] lnk_d1;
+  logic [5:0] lnk_d2;
+
+  real core_period = 0.8417;
+  real drive_delay = 0.1;
+  real watchdog_us = 400.0;
+  real under_ns = 188.0;
+  real over_ns = 256.0;
+  string test = "workload";
+  string case_dir = "tests/cases/lens_mesh";
+  int seed = 1;
+  int trials = 7;
+  int blank_cycles = 6480;
+  int late_line = 180;
+
+  wrp dut (
+    .core_clk(core_clk),
+    .fab_clk(fab_clk),
+    .reg_clk(reg_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .fab_rst_n(fab_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .pose_valid(pose_valid),
+    .pose_ready(pose_ready),
+    .pose_data(pose_data),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_wr(reg_wr),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .lnk_clk0(lnk_clk0),
+    .lnk_clk1(lnk_clk1),
+    .lnk_clk2(lnk_clk2),
+    .lnk_d0(lnk_d0),
+    .lnk_d1(lnk_d1),
+    .lnk_d2(lnk_d2)
+  );
+
+  wrp_tb_fabric fabric (
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .core_rst_n(core_rst_n),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast)
+  );
+
+  wrp_tb_pose_source pose_source (
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .core_rst_n(core_rst_n),
+    .pose_valid(pose_valid),
+    .pose_ready(pose_ready),
+    .pose_data(pose_data)
+  );
+
+  wrp_tb_link_rx link_rx (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .lnk_clk0(lnk_clk0),
+    .lnk_clk1(lnk_clk1),
+    .lnk_clk2(lnk_clk2),
+    .lnk_d0(lnk_d0),
+    .lnk_d1(lnk_d1),
+    .lnk_d2(lnk_d2)
+  );
+
+  // Run options
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("under_ns=%f", under_ns));
+    void'($value$plusargs("over_ns=%f", over_ns));
+    void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("case=%s", case_dir));
+    void'($value$plusargs("tag_entries=%d", tag_entries));
+    void'($value$plusargs("blank_cycles=%d", blank_cycles));
+    void'($value$plusargs("late_line=%d", late_line));
+    core_half_ns = core_period / 2.0;
+    seed_random(seed);
+  end
+
+  // Clock generators, started apart so that edges of different domains seldom meet
+  initial begin
+    #0.05;
+    forever #(core_half_ns) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.31;
+    forever #0.625 fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    #0.77;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  initial forever #5.0 scan_clk = ~scan_clk;
+
+  always @(posedge core_clk) cycle++;
+
+  always @(negedge core_rst_n) core_resets++;
+
+  // Watchdog
+  initial begin
+    #1;
+    while ($realtime < watchdog_us * 1000.0) #1000;
+    fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  // Register port rules
+  int reg_reset_edges = 0;
+  int reg_alive_edges = 0;
+  logic last_ack = 0;
+
+  always @(posedge reg_clk) begin
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+    reg_alive_edges = reg_rst_n ? reg_alive_edges + 1 : 0;
+    if (reg_reset_edges > 2 && reg_ack) fail("reg_ack high while the register port is in reset");
+    if (reg_alive_edges > 4) begin
+      if (reg_ack && !last_ack && !reg_req) fail("reg_ack rose with no request");
+      if (!reg_ack && last_ack && reg_req) fail("reg_ack fell while the request was still high");
+    end
+    last_ack = reg_ack;
+  end
+
+  // Print the verdict and stop
+  task automatic finish_run();
+    $display("[%0t] %s: %0d link pixels, %0d bands, tile reads %0d, mesh bursts %0d, %0d tile beats between mesh beats",
+             $realtime, test, rx_pixels, rx_band_seq, ar_count[0], burst_count, interleaved_beats);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test, errors);
+    $finish;
+  endtask
+
+  task automatic wait_cycles(longint count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge core_clk);
+  endtask
+
+  // Start a register access in the current reg_clk cycle; inputs change a little after the edge, as a
+  // bench coroutine's assignments at the edge itself would reach the block's flops in that same edge
+  task automatic reg_start(bit write, int address, int data);
+    #(drive_delay);
+    reg_wr = write;
+    reg_addr = 16'(address);
+    reg_wdata = data;
+    reg_req = 1;
+  endtask
+
+  // Finish a four-phase access: wait for ack, take the data, drop the request, wait for ack to fall
+  task automatic reg_finish(output int value, input bit quiet);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 800);
+    if (!reg_ack && !quiet) fail($sformatf("register access to %h not acknowledged", reg_addr));
+    else if (waited > 16 && !quiet) fail($sformatf("register access to %h acknowledged after %0d cycles", reg_addr, waited));
+    value = reg_rdata;
+    #(drive_delay);
+    reg_req = 0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < 800);
+    if (reg_ack && !quiet) fail($sformatf("register ack for %h did not fall", reg_addr));
+  endtask
+
+  // Register driver: one process runs every queued access, so that callers stay small
+  bit queued_write [$];
+  int queued_address [$];
+  int queued_data [$];
+  longint accesses_queued = 0;
+  longint accesses_done = 0;
+  int access_value = 0;
+
+  initial begin
+    int value;
+    forever begin
+      @(posedge reg_clk);
+      if (queued_address.size() > 0) begin
+        reg_start(queued_write[0], queued_address[0], queued_data[0]);
+        reg_finish(value, 0);
+        void'(queued_write.pop_front());
+        void'(queued_address.pop_front());
+        void'(queued_data.pop_front());
+        access_value = value;
+        accesses_done++;
+      end
+    end
+  end
+
+  task automatic reg_access(bit write, int address, int data, output int value);
+    longint ticket;
+    queued_write.push_back(write);
+    queued_address.push_back(address);
+    queued_data.push_back(data);
+    ticket = ++accesses_queued;
+    while (accesses_done < ticket) @(posedge reg_clk);
+    value = access_value;
+  endtask
+
+  task automatic reg_write(int address, int data);
+    int value;
+    reg_access(1, address, data, value);
+  endtask
+
+  task automatic reg_read(int address, output int value);
+    reg_access(0, address, 0, value);
+  endtask
+
+  task automatic reg_expect(int address, int expected, int mask, string what);
+    int value;
+    reg_access(0, address, 0, value);
+    if ((value & mask) != (expected & mask)) register_mismatch(what, address, value & mask, expected & mask);
+  endtask
+
+  function automatic void register_mismatch(string what, int address, int value, int expected);
+    fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endfunction
+
+  // Write a table of registers, then read each back
+  int table_address [$];
+  int table_value [$];
+  int table_mask [$];
+
+  task automatic write_table();
+    int value;
+    foreach (table_address[k]) reg_write(table_address[k], table_value[k]);
+    foreach (table_address[k]) begin
+      reg_read(table_address[k], value);
+      if ((value & table_mask[k]) != (table_value[k] & table_mask[k]))
+        register_mismatch("readback", table_address[k], value & table_mask[k], table_value[k] & table_mask[k]);
+    end
+  endtask
+
+  // Read a table of registers against expected values
+  task automatic expect_table(string what);
+    int value;
+    foreach (table_address[k]) begin
+      reg_read(table_address[k], value);
+      if ((value & table_mask[k]) != (table_value[k] & table_mask[k]))
+        register_mismatch(what, table_address[k], value & table_mask[k], table_value[k] & table_mask[k]);
+    end
+  endtask
+
+  function automatic void table_entry(int address, int value, int mask);
+    table_address.push_back(address);
+    table_value.push_back(value);
+    table_mask.push_back(mask);
+  endfunction
+
+  // Wait until STATUS shows both the core and the fabric side alive
+  task automatic wait_alive();
+    int status;
+    for (int k = 0; k < 100 + loop_slack; k++) begin
+      reg_read(REG_STATUS, status);
+      if ((status & 3) == 3) return;
+      #50;
+    end
+    fail($sformatf("STATUS %h: core or fabric side not alive", status));
+  endtask
+
+  // Pulse resets together, asserted at once, released at reg_clk edges
+  task automatic pulse_resets(bit core, bit fab, bit regs, real length_ns);
+    if (core) core_rst_n = 0;
+    if (fab) fab_rst_n = 0;
+    if (regs) reg_rst_n = 0;
+    #(length_ns);
+    if (core) core_rst_n = 1;
+    if (fab) fab_rst_n = 1;
+    if (regs) reg_rst_n = 1;
+  endtask
+
+  // Panel geometry
+  function automatic void small_panel(int band_count, int line_total);
+    h_active = 144;
+    h_total = line_total;
+    hs_start = 148;
+    hs_end = 156;
+    v_active = 16 * band_count;
+    v_total = v_active + (blank_cycles + 2 * line_total - 1) / (2 * line_total);
+    vs_start = v_total - v_active > 3 ? v_active + 2 : v_active;
+    vs_end = vs_start + 1;
+    lead = 1200;
+  endfunction
+
+  function automatic void full_panel(int band_count);
+    h_active = 2160;
+    h_total = 2250;
+    hs_start = 2168;
+    hs_end = 2212;
+    v_active = 16 * band_count;
+    v_total = v_active + 2;
+    vs_start = v_active;
+    vs_end = v_active + 1;
+    lead = 4000;
+  endfunction
+
+  // Write the configuration and read it back
+  task automatic program_registers();
+    table_address.delete();
+    table_value.delete();
+    table_mask.delete();
+    table_entry(REG_H_TIMING, (h_total << 16) | h_active, 32'h0FFF_0FFF);
+    table_entry(REG_V_TIMING, (v_total << 16) | v_active, 32'h0FFF_0FFF);
+    table_entry(REG_H_SYNC, (hs_end << 16) | hs_start, 32'h0FFF_0FFF);
+    table_entry(REG_V_SYNC, (vs_end << 16) | vs_start, 32'h0FFF_0FFF);
+    table_entry(REG_LEAD, lead, 32'h000F_FFFF);
+    table_entry(REG_EYE_BASE, int'(eye_addr >> 8), 32'hFFFF_FFFF);
+    table_entry(REG_EYE_PITCH, eye_pitch, 32'h3FF);
+    table_entry(REG_MESH_BASE, int'(mesh_addr >> 9), 32'h7FFF_FFFF);
+    table_entry(REG_MESH_PITCH, mesh_pitch, 32'hFFFF);
+    table_entry(REG_MESH_GRID, (grid_ny << 4) | grid_nx, 32'hFF);
+    table_entry(REG_LENS_CENTER, (center_v << 16) | center_u, 32'hFFFF_FFFF);
+    table_entry(REG_POSE_TICK, pose_tick, 32'hFFFF);
+    write_table();
+  endtask
+
+  // Write CTRL; the link pixel cut by the change of mode is not judged
+  task automatic set_ctrl(bit enable, bit no_backpressure);
+    bp_off = no_backpressure;
+    rx_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    reg_write(REG_CTRL, (int'(no_backpressure) << 1) | int'(enable));
+    rx_quiet_until = cycle + 40;
+  endtask
+
+  // Queue a pose sample with the pose that bands will use once it lands
+  function automatic void queue_pose(logic [127:0] word, pose_t expected);
+    pose_queue.push_back(word);
+    pose_history.push_back(expected);
+  endfunction
+
+  task automatic send_pose(logic [127:0] word, pose_t expected);
+    int accepted_before;
+    accepted_before = pose_accepted;
+    queue_pose(word, expected);
+    for (int k = 0; k < 20000 && pose_accepted == accepted_before; k++) @(posedge fab_clk);
+    if (pose_accepted == accepted_before) fail("pose sample not accepted");
+  endtask
+
+  // Send a pose with no rates and no age
+  task automatic send_still_pose(int off_u, int off_v, int rot, int pupil_x, int pupil_y);
+    logic [127:0] word;
+    word = pose_word(0, off_u, off_v, rot, 0, 0, 0, pupil_x, pupil_y, 0, 0);
+    send_pose(word, extrapolate(word, 0));
+  endtask
+
+  // Receiver control
+  function automatic void rx_unlock();
+    rx_locked = 0;
+    rx_want_lock = 0;
+  endfunction
+
+  // Lock after an enable with a blank shorter than LEAD: the first band's warp start passed before
+  // the enable, so it goes out black as a late band
+  task automatic lock_short_blank();
+    rx_late_allowed = 1;
+    lock_link();
+    wait_bands(1);
+    rx_late_allowed = 0;
+    if (rx_log_black[$] < 0) $display("[%0t] first band after enable on time", $realtime);
+  endtask
+
+  task automatic lock_link();
+    longint limit;
+    rx_want_lock = 1;
+    limit = cycle + 4 * longint'(h_total) * v_total + 20000;
+    while (!rx_locked && cycle < limit) @(posedge core_clk);
+    if (!rx_locked) fail("link never showed a frame start");
+  endtask
+
+  // Wait until count more bands have closed on the link
+  task automatic wait_bands(int count);
+    longint target;
+    longint limit;
+    target = rx_band_seq + count;
+    limit = cycle + longint'(count + 2) * 2 * h_total * v_total;
+    while (rx_band_seq < target && cycle < limit) @(posedge core_clk);
+    if (rx_band_seq < target) fail($sformatf("link closed %0d of %0d bands", count - (target - rx_band_seq), count));
+  endtask
+
+  function automatic bit last_band_exact();
+    if (rx_log_black.size() == 0) return 0;
+    return rx_log_black[$] < 0 && rx_log_errors[$] == 0;
+  endfunction
+
+  // Next core cycle at which the link starts band index band, at least margin away
+  function automatic longint link_start(int band, longint margin);
+    longint frame;
+    longint start;
+    frame = 2 * longint'(h_total) * v_total;
+    start = rx_frame_cycle + 32 * longint'(band) * h_total;
+    while (start < cycle + margin) start += frame;
+    return start;
+  endfunction
+
+  task automatic expect_late_count(int expected);
+    int value;
+    reg_read(REG_LATE_COUNT, value);
+    if (value != expected) fail($sformatf("LATE_COUNT %0d, expected %0d", value, expected));
+    else $display("[%0t] LATE_COUNT %0d as expected", $realtime, value);
+  endtask
+
+  // Print and check the per-band status registers
+  task automatic band_status(string label);
+    int beats;
+    int cycles;
+    int latency;
+    reg_read(REG_FETCH_BEATS, beats);
+    reg_read(REG_BAND_CYCLES, cycles);
+    reg_read(REG_LATENCY, latency);
+    $display("[%0t] %s: FETCH_BEATS %0d, BAND_CYCLES %0d, LATENCY %0d", $realtime, label, beats, cycles, latency);
+    if (latency > 15 || latency == 0) fail($sformatf("LATENCY %0d outside 1 to 15 core cycles", latency));
+  endtask
+
+  // Standard small-panel mesh and pose
+  task automatic small_setup(int band_count, int line_total);
+    small_panel(band_count, line_total);
+    grid_nx = 2;
+    grid_ny = 2;
+    mesh_affine(600.0, 300.0, 1.2, 1.1, 0.05, 0.1, 2.5, 1.5, 1.5);
+    program_registers();
+  endtask
+
+  // Mesh whose bands share tile rows, so that a band reads tiles that the band before it held
+  task automatic overlap_setup(int band_count, int line_total);
+    small_panel(band_count, line_total);
+    grid_nx = 2;
+    grid_ny = 2;
+    mesh_affine(600.0, 300.0, 1.2, 0.3, 0.05, 0.1, 2.5, 1.5, 1.5);
+    program_registers();
+  endtask
+
+  // Count the tile reads of band 0 of the next frame, between the warp starts of bands 0 and 1
+  task automatic count_band_reads(output int count);
+    longint first;
+    longint start;
+    start = link_start(0, lead + 200) - lead - 50;
+    wait_until(start);
+    first = ar_count[0];
+    wait_until(start + 32 * longint'(h_total));
+    count = int'(ar_count[0] - first);
+    $display("[%0t] band 0 issued %0d tile reads", $realtime, count);
+  endtask
+
+  // Band index band closed on the link after its start at cycle start
+  function automatic bit band_closed(int band, longint start);
+    if (rx_log_band.size() == 0) return 0;
+    return rx_log_band[$] == band && rx_log_cycle[$] >= start - 20;
+  endfunction
+
+  task automatic wait_band_closed(int band, longint start);
+    longint limit;
+    limit = start + 4 * longint'(h_total) * v_total;
+    while (!band_closed(band, start) && cycle < limit) @(posedge core_clk);
+    if (!band_closed(band, start)) fail($sformatf("band %0d never closed on the link", band));
+  endtask
+
+  // Hold a tile read of band 0 of the next frame until the link shows the band late
+  task automatic late_trial(int skip, string label, bit strict);
+    longint start;
+    int black;
+    start = link_start(0, lead + 200);
+    $display("[%0t] late band, %s: holding tile read %0d of band 0", $realtime, label, skip);
+    arm_hold(start - lead - 50, skip);
+    wait_until(start - 5);
+    rx_late_allowed = 1;
+    black = rx_black_events;
+    while (!band_closed(0, start) && rx_black_events == black && cycle < start + 40 * longint'(h_total))
+      @(posedge core_clk);
+    if (!hold_active) fail($sformatf("%s: held read never arrived", label));
+    hold_release = 1;
+    hold_armed = 0;
+    wait_band_closed(0, start);
+    rx_late_allowed = !strict;
+    if (rx_log_black[$] < 0) fail($sformatf("%s: band 0 not late with a tile read held", label));
+    wait_bands(1);
+    $display("[%0t] %s: band 1 %s", $realtime, label,
+             last_band_exact() ? "exact" : $sformatf("black from pixel %0d", rx_log_black[$]));
+    if (strict && !last_band_exact()) fail($sformatf("%s: band after the late band not exact", label));
+    if (!strict) begin
+      rx_late_allowed = 0;
+      wait_bands(1);
+    end
+  endtask
+
+  // Lens case of the reference model: from its files where they exist, else from the same formula
+  task automatic lens_setup(int band_count);
+    logic [127:0] word;
+    full_panel(band_count);
+    grid_nx = 2;
+    grid_ny = 2;
+    eye_pitch = 288;
+    mesh_pitch = 136;
+    center_u = 1152 * 16;
+    center_v = 1152 * 16;
+    if (load_meshes({case_dir, "/mesh.hex"}, 4, 136)) begin
+      $display("[%0t] lens meshes read from %s/mesh.hex", $realtime, case_dir);
+    end else begin
+      $display("[%0t] no %s/mesh.hex, lens meshes from the bench's formula", $realtime, case_dir);
+      mesh_lens();
+    end
+    program_registers();
+    word = pose_word(5, 52, -24, 66, 0, 0, 0, 13, 22, 0, 0);
+    send_pose(word, extrapolate(word, 0));
+  endtask
+
+  // Compare the bench's band 0 reference with the reference model's pixels, where they exist
+  task automatic check_model_pixels();
+    int file;
+    int status;
+    int value;
+    int wrong;
+    file = $fopen({case_dir, "/band0_pixels.hex"}, "r");
+    if (file == 0) begin
+      $display("[%0t] no %s/band0_pixels.hex, bench reference not compared with the model", $realtime, case_dir);
+      return;
+    end
+    build_candidate(0, 0, pose_history[$]);
+    wrong = 0;
+    for (int y = 0; y < 16 + loop_slack; y++) begin
+      for (int x = 0; x < h_active; x++) begin
+        status = $fscanf(file, "%h", value);
+        if (status != 1 || value != expected_pixel(0, x, y)) wrong++;
+      end
+    end
+    $fclose(file);
+    if (wrong != 0) fail($sformatf("bench reference differs from the model's band 0 pixels in %0d places", wrong));
+    else $display("[%0t] bench reference matches the model's band 0 pixels", $realtime);
+  endtask
+
+  // Throughput band and pixel check on a full-width band with a radial lens
+  task automatic test_workload();
+    int late_base;
+    int band_cycles;
+    int beats;
+    int latency;
+    int value;
+    longint reads;
+    lens_setup(1);
+
+    latency_ns[0] = 125.0;
+    latency_ns[1] = 125.0;
+    $display("[%0t] workload: throughput band in bp_off mode, fabric latency %0.0f ns", $realtime, latency_ns[0]);
+    rx_check_pixels = 0;
+    rx_want_lock = 1;
+    reads = ar_count[0];
+    set_ctrl(1, 1);
+    band_cycles = 0;
+    for (int k = 0; k < 200 && band_cycles == 0; k++) begin
+      #2000;
+      reg_read(REG_BAND_CYCLES, band_cycles);
+    end
+    reg_read(REG_FETCH_BEATS, beats);
+    reg_read(REG_LATENCY, latency);
+    reads = ar_count[0] - reads;
+    $display("FIGURE band_cycles %0d", band_cycles);
+    $display("[%0t] workload: FETCH_BEATS %0d (the model counts 19703 for the lens case), tile reads at the fabric %0d, LATENCY %0d",
+             $realtime, beats, reads, latency);
+    if (band_cycles < 16 * h_active) fail($sformatf("BAND_CYCLES %0d below one pixel a cycle", band_cycles));
+    if (beats != reads) fail($sformatf("FETCH_BEATS %0d differs from the %0d tile reads seen", beats, reads));
+    if (latency > 15 || latency == 0) fail($sformatf("LATENCY %0d outside 1 to 15 core cycles", latency));
+
+    rx_unlock();
+    set_ctrl(0, 0);
+    #500;
+    reg_read(REG_LATE_COUNT, late_base);
+    latency_ns[0] = under_ns;
+    latency_ns[1] = under_ns;
+    $display("[%0t] workload: normal mode, fabric latency %0.0f ns", $realtime, under_ns);
+    rx_check_pixels = 1;
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(1);
+    if (!last_band_exact()) fail("workload band not exact in normal mode");
+    check_model_pixels();
+    band_status("workload normal mode");
+    expect_late_count(late_base);
+  endtask
+
+  // Fabric latency over the tolerated round trip, then back to normal
+  task automatic test_fabric_over();
+    longint closed_before;
+    lens_setup(2);
+    latency_ns[0] = over_ns;
+    $display("[%0t] fabric_over: tile latency %0.0f ns", $realtime, over_ns);
+    rx_late_allowed = 1;
+    set_ctrl(1, 0);
+    lock_link();
+    closed_before = rx_band_seq;
+    while (rx_black_events == 0 && rx_band_seq == closed_before) @(posedge core_clk);
+    latency_ns[0] = 125.0;
+    $display("[%0t] fabric_over: tile latency back to 125 ns", $realtime);
+    while (rx_band_seq == closed_before) @(posedge core_clk);
+    rx_late_allowed = 0;
+    if (rx_log_black[$] < 0) fail("no late band with the fabric latency over the limit");
+
+    // Compare the first four lines of the next band, where pixels left from the late band would show
+    while (rx_band_matched < 4 * h_active && cycle < rx_log_cycle[$] + 40 * longint'(h_total)) @(posedge core_clk);
+    if (rx_band_matched < 4 * h_active) fail("next band's first four lines not exact");
+    else $display("[%0t] fabric_over: first four lines of the next band exact", $realtime);
+    expect_late_count(1);
+  endtask
+
+  // Background fabric pauses
+  bit pauses_on = 0;
+
+  initial begin
+    wait (pauses_on);
+    while (pauses_on) begin
+      wait_cycles(random_range(4000, 8000));
+      r_pause = 1;
+      #(real'(random_range(50, 150)));
+      r_pause = 0;
+    end
+  end
+
+  // Fence stalls and back-pressure under a disturbed fabric
+  task automatic test_stalls();
+    int status;
+    small_panel(12, 180);
+    lead = 1800;
+    grid_nx = 2;
+    grid_ny = 2;
+    mesh_affine(600.0, 300.0, 1.0, 1.1, 0.1, 0.2, 2.0, 1.5, 1.0);
+    program_registers();
+    send_still_pose(24, -16, 100, 12, 25);
+    jitter_ns = 20.0;
+    ar_stall_permille = 100;
+    r_gap_permille = 200;
+    r_gap_max = 2;
+    pauses_on = 1;
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(3);
+    error_beats = 1;
+    $display("[%0t] stalls: one tile beat with RRESP SLVERR", $realtime);
+    wait_bands(9);
+    pauses_on = 0;
+    reg_read(REG_STATUS, status);
+    if (status[2] != 1) fail("STATUS.axi_error not set after an error response");
+    expect_late_count(0);
+  endtask
+
+  // Directed meshes, one vertex row a case, values in texels
+  task automatic directed_meshes();
+    real x;
+    clear_meshes();
+    for (int m = 0; m < 4 + loop_slack; m++) begin
+      for (int i = 0; i < 3 + loop_slack; i++) begin
+        x = 72.0 * i;
+        for (int c = 0; c < 3 + loop_slack; c++) begin
+          // Rows 0 and 1: v0 mod 8 = 7 in red on every line, green and blue 2 and 4 rows below
+          set_vertex(m, 0, i, 2 * c, 400.0 + x + real'(c));
+          set_vertex(m, 1, i, 2 * c, 400.0 + x + real'(c));
+          set_vertex(m, 0, i, 2 * c + 1, 167.25 + 2.0 * c);
+          set_vertex(m, 1, i, 2 * c + 1, 167.75 + 2.0 * c);
+
+          // Rows 2 and 3: v falls below the half edge at row 180 by rounding alone
+          set_vertex(m, 2, i, 2 * c, 400.0 + x + 2.0 * c);
+          set_vertex(m, 3, i, 2 * c, 400.0 + x + 2.0 * c);
+          set_vertex(m, 2, i, 2 * c + 1, 180.0);
+          set_vertex(m, 3, i, 2 * c + 1, i == 1 ? 180.0 : 180.0625);
+
+          // Rows 4 and 5: v falls below the tile edge at row 184, u below the tile edge at column 480
+          set_vertex(m, 4, i, 2 * c, 480.0);
+          set_vertex(m, 5, i, 2 * c, i == 1 ? 480.0 : 480.0625);
+          set_vertex(m, 4, i, 2 * c + 1, 184.0);
+          set_vertex(m, 5, i, 2 * c + 1, i == 1 ? 184.0 : 184.0625);
+
+          // Row 6: slope 0.2 with a zigzag of 1.5 rows, so that spans cross the half edges both ways
+          set_vertex(m, 6, i, 2 * c, 400.0 + x + 2.0 * c);
+          set_vertex(m, 6, i, 2 * c + 1, 186.0 + 0.2 * x + (i % 2 == 1 ? 1.5 : 0.0) + real'(c));
+
+          // Row 7: colors 0, 5 and 10 rows apart, red on v0 mod 8 = 7
+          set_vertex(m, 7, i, 2 * c, 400.0 + x);
+          set_vertex(m, 7, i, 2 * c + 1, 231.25 + 5.0 * c);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_mesh();
+    bit kept [7];
+    string why;
+    string label [7] = '{"v0 mod 8 = 7", "rows 168 to 180", "rounding below a half edge",
+                         "rows 180 to 184, scale 1 to 0", "rounding below tile edges in u and v",
+                         "slope 0.2 with zigzag", "colors 0/5/10 rows apart"};
+    small_panel(7, 180);
+    grid_nx = 2;
+    grid_ny = 2;
+    directed_meshes();
+    program_registers();
+    send_still_pose(0, 0, 0, 16, 16);
+
+    // Bands outside the mesh limits may go black at their deadline; the rest must be exact
+    for (int b = 0; b < 7 + loop_slack; b++) begin
+      build_candidate(0, b, pose_history[$]);
+      kept[b] = within_limits(0, why);
+      $display("[%0t] mesh band %0d (%s): %s, %s", $realtime, b, label[b], why,
+               kept[b] ? "inside the limits" : "outside the limits, may go black");
+    end
+
+    set_ctrl(1, 0);
+    lock_link();
+    for (int k = 0; k < 7 + loop_slack; k++) begin
+      rx_late_allowed = !kept[k];
+      wait_bands(1);
+      if (kept[k]) band_status($sformatf("mesh band %0d (%s)", k, label[k]));
+      else print_fetch_beats($sformatf("mesh band %0d (%s)", k, label[k]));
+    end
+  endtask
+
+  task automatic print_fetch_beats(string label);
+    int beats;
+    reg_read(REG_FETCH_BEATS, beats);
+    $display("[%0t] %s: FETCH_BEATS %0d", $realtime, label, beats);
+  endtask
+
+  // Late bands with 1, 20 and every entry pending, and enable falling mid-band
+  task automatic test_late();
+    int late_base;
+    int late_now;
+    int count;
+    longint start;
+    longint pixels;
+    blank_cycles = 720;
+    overlap_setup(1, late_line);
+    latency_ns[0] = 20.0;
+    latency_ns[1] = 20.0;
+    send_still_pose(24, -16, 100, 14, 21);
+    set_ctrl(1, 0);
+    lock_short_blank();
+    count_band_reads(count);
+    reg_read(REG_LATE_COUNT, late_base);
+    late_trial(4, "every entry pending", 1);
+    late_trial(count - 20 > 0 ? count - 20 : 1, "20 entries pending", 0);
+    late_trial(count - 1 > 0 ? count - 1 : 0, "1 entry pending", 0);
+    reg_read(REG_LATE_COUNT, late_now);
+    if (late_now - late_base < 3 || late_now - late_base > 5)
+      fail($sformatf("LATE_COUNT rose by %0d over three late bands", late_now - late_base));
+
+    $display("[%0t] late: CTRL.enable falls with a tile read held, rises again while the block stops", $realtime);
+    start = link_start(0, lead + 200);
+    arm_hold(start - lead - 50, count / 2);
+    while (!hold_active && cycle < start + 20000) @(posedge core_clk);
+    wait_cycles(300);
+    rx_unlock();
+    set_ctrl(0, 0);
+    #100;
+    rx_expect_idle = 1;
+    pixels = rx_pixels;
+    #1500;
+    rx_expect_idle = 0;
+    if (rx_pixels - pixels < 500) fail("lane clocks not running while the block is disabled");
+    set_ctrl(1, 0);
+    #500;
+    hold_release = 1;
+    hold_armed = 0;
+    lock_short_blank();
+    wait_bands(1);
+    if (!last_band_exact()) fail("band after the restart not exact");
+  endtask
+
+  // First word of a band written as the band is declared late: the first tile read of each band is
+  // held and released at offsets from the band's link start, found by bisection; the next band's
+  // read is held before the band before it closes, so that every frame carries a trial
+  longint edge_start = 0;
+
+  task automatic late_edge_trial(int offset, output bit late);
+    longint start;
+    start = edge_start;
+    wait_until(start + offset);
+    hold_release = 1;
+    #10;
+    edge_start = start + 2 * longint'(h_total) * v_total;
+    arm_hold(edge_start - lead - 50, 0);
+    wait_band_closed(0, start);
+    late = rx_log_black[$] >= 0;
+    $display("[%0t] late_edge: first read released %0d cycles from the link start: %s", $realtime, offset,
+             late ? "late" : "on time");
+  endtask
+
+  task automatic test_late_edge();
+    int low;
+    int high;
+    int middle;
+    bit late;
+    blank_cycles = 720;
+    overlap_setup(1, 180);
+    latency_ns[0] = 20.0;
+    latency_ns[1] = 20.0;
+    send_still_pose(24, -16, 100, 14, 21);
+    set_ctrl(1, 0);
+    lock_short_blank();
+    rx_late_allowed = 1;
+    edge_start = link_start(0, lead + 200);
+    arm_hold(edge_start - lead - 50, 0);
+    low = -100;
+    high = 28;
+    late_edge_trial(low, late);
+    if (late) fail("band late with its first read released well before the deadline");
+    late_edge_trial(high, late);
+    if (!late) fail("band on time with its first read released after the deadline");
+    for (int k = 0; k < trials && high - low > 1; k++) begin
+      middle = (low + high) / 2;
+      late_edge_trial(middle, late);
+      if (late) high = middle;
+      else low = middle;
+    end
+    $display("[%0t] late_edge: on time at %0d, late at %0d", $realtime, low, high);
+    late_edge_trial(low, late);
+    late_edge_trial(high, late);
+    hold_release = 1;
+    hold_armed = 0;
+    rx_late_allowed = 0;
+    wait_bands(2);
+    if (!last_band_exact()) fail("band after the trials not exact");
+  endtask
+
+  // Reset one domain in the middle of a band with a tile read held
+  task automatic reset_trial(bit core, bit fab, int skip, string label, real length_ns, bit release_inside);
+    longint start;
+    int late_before;
+    int late_after;
+    int value;
+    logic [127:0] word;
+    start = link_start(0, lead + 200);
+    $display("[%0t] %s: holding tile read %0d of band 0", $realtime, label, skip);
+    arm_hold(start - lead - 50, skip);
+    while (!hold_active && cycle < start + 20000) @(posedge core_clk);
+    if (!hold_active) fail("held read never arrived");
+    wait_cycles(250);
+    reg_read(REG_LATE_COUNT, late_before);
+    rx_late_allowed = 1;
+    if (core) rx_unlock();
+    $display("[%0t] %s: reset asserted for %0.0f ns", $realtime, label, length_ns);
+    if (core) core_rst_n = 0;
+    if (fab) fab_rst_n = 0;
+
+    // Offer a pose sample while the reset is on; it must wait for the release
+    #20;
+    word = pose_word(0, 24, -16, 100, 0, 0, 0, 14, 21, 0, 0);
+    if (core) pose_history.push_back(still_pose(0, 0, 0, 0, 0));
+    queue_pose(word, extrapolate(word, 0));
+    if (release_inside) begin
+      #(length_ns / 2.0 - 20.0);
+      $display("[%0t] %s: held read returns during the reset", $realtime, label);
+      hold_release = 1;
+      hold_armed = 0;
+      #(length_ns / 2.0);
+    end else begin
+      #(length_ns - 20.0);
+    end
+    if (core && length_ns > 500.0) begin
+      reg_expect(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS during core reset");
+      reg_expect(REG_LATE_COUNT, 0, 32'hFFFF_FFFF, "LATE_COUNT during core reset");
+    end
+
+    // Release at a clock edge and access the port in the first cycle after
+    if (fab) begin
+      @(posedge fab_clk);
+      #(drive_delay);
+      fab_rst_n = 1;
+    end
+    if (core) begin
+      @(posedge reg_clk);
+      fork
+        begin
+          #(drive_delay);
+          core_rst_n = 1;
+        end
+        reg_start(0, REG_STATUS, 0);
+      join
+      reg_finish(value, 0);
+      $display("[%0t] %s: STATUS %h in the first access after the reset", $realtime, label, value);
+    end
+    #300;
+    hold_release = 1;
+    hold_armed = 0;
+    wait_alive();
+    if (core) begin
+      reg_expect(REG_LATE_COUNT, 0, 32'hFFFF_FFFF, "LATE_COUNT after core reset");
+      reg_expect(REG_STATUS, 3, 32'h7, "STATUS after core reset");
+      if (v_total - v_active > 3) begin
+        rx_late_allowed = 0;
+        lock_link();
+      end else begin
+        lock_short_blank();
+      end
+      wait_bands(2);
+    end else begin
+      wait_band_closed(0, start);
+      rx_late_allowed = 0;
+      $display("[%0t] %s: band of the reset %s", $realtime, label, rx_log_black[$] >= 0 ? "late" : "on time");
+      wait_bands(1);
+      if (!last_band_exact()) fail($sformatf("%s: band after the reset not exact", label));
+      reg_read(REG_LATE_COUNT, late_after);
+      if (late_after - late_before > 2)
+        fail($sformatf("%s: LATE_COUNT rose by %0d over two bands", label, late_after - late_before));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int count;
+    int status;
+    small_setup(2, 180);
+    send_still_pose(24, -16, 100, 14, 21);
+    set_ctrl(1, 0);
+    lock_link();
+    error_beats = 1;
+    count_band_reads(count);
+    wait_bands(2);
+    reg_read(REG_STATUS, status);
+    if (status[2] != 1) fail("STATUS.axi_error not set after an error response");
+    reset_trial(1, 0, 4, "core reset, every entry pending", 100.0, 1);
+    reset_trial(1, 0, count - 20 > 0 ? count - 20 : 1, "core reset, 20 entries pending", 100.0, 0);
+    reset_trial(1, 0, count - 1 > 0 ? count - 1 : 0, "core reset, 1 entry pending", 1000.0, 0);
+    expect_late_count(0);
+  endtask
+
+  task automatic test_reset_fab();
+    int count;
+    longint start;
+    longint mesh_beats;
+    small_setup(2, 180);
+    send_still_pose(24, -16, 100, 14, 21);
+    set_ctrl(1, 0);
+    lock_link();
+    count_band_reads(count);
+    wait_bands(2);
+    reset_trial(0, 1, 4, "fabric reset, every entry pending", 100.0, 0);
+    reset_trial(0, 1, count - 20 > 0 ? count - 20 : 1, "fabric reset, 20 entries pending", 100.0, 0);
+    reset_trial(0, 1, count - 1 > 0 ? count - 1 : 0, "fabric reset, 1 entry pending", 100.0, 0);
+
+    // Fabric reset while the mesh of band 1 is being fetched
+    for (int pass = 0; pass < 2 + loop_slack; pass++) begin
+      start = link_start(0, lead + 200) - lead;
+      wait_until(start - 20);
+      mesh_beats = beat_count[1];
+      while (beat_count[1] == mesh_beats && cycle < start + 5000) @(posedge fab_clk);
+      repeat (3) @(posedge fab_clk);
+      rx_late_allowed = 1;
+      $display("[%0t] fabric reset of %s during the mesh fetch of band 1", $realtime, pass == 0 ? "100 ns" : "5.5 us");
+      pulse_resets(0, 1, 0, pass == 0 ? 100.0 : 5500.0);
+      wait_band_closed(1, start);
+      $display("[%0t] band 1 after the fabric reset: %s", $realtime,
+               rx_log_black[$] < 0 ? "on time" : $sformatf("black from pixel %0d", rx_log_black[$]));
+      if (pass == 0 && rx_log_black[$] >= 0) fail("band whose warp start follows the fabric reset not exact");
+      if (pass == 1 && rx_log_black[$] != 0) fail("band without a finished mesh not black from its first pixel");
+      rx_late_allowed = 0;
+      wait_bands(2);
+      if (!last_band_exact()) fail("bands after the fabric reset not exact");
+    end
+  endtask
+
+  // Register map, reset values and the register reset alone
+  task automatic check_register_map();
+    table_address.delete();
+    table_value.delete();
+    table_mask.delete();
+    table_entry(REG_ID, ID_VALUE, -1);
+    table_entry(REG_CTRL, 0, -1);
+    table_entry(REG_H_TIMING, (2250 << 16) | 2160, -1);
+    table_entry(REG_V_TIMING, (2200 << 16) | 2160, -1);
+    table_entry(REG_H_SYNC, (2212 << 16) | 2168, -1);
+    table_entry(REG_V_SYNC, (2168 << 16) | 2164, -1);
+    table_entry(REG_LEAD, 4000, -1);
+    table_entry(REG_EYE_BASE, 0, -1);
+    table_entry(REG_EYE_PITCH, 0, -1);
+    table_entry(REG_MESH_BASE, 0, -1);
+    table_entry(REG_MESH_PITCH, 0, -1);
+    table_entry(REG_MESH_GRID, 8'h22, -1);
+    table_entry(REG_LENS_CENTER, 0, -1);
+    table_entry(REG_POSE_TICK, 1188, -1);
+    expect_table("reset value");
+  endtask
+
+  // Field widths and unmapped addresses: write all ones, read the field back
+  task automatic check_register_fields();
+    table_address.delete();
+    table_value.delete();
+    table_mask.delete();
+    table_entry(REG_H_TIMING, 32'h0FFF_0FFF, -1);
+    table_entry(REG_V_TIMING, 32'h0FFF_0FFF, -1);
+    table_entry(REG_H_SYNC, 32'h0FFF_0FFF, -1);
+    table_entry(REG_V_SYNC, 32'h0FFF_0FFF, -1);
+    table_entry(REG_LEAD, 32'h000F_FFFF, -1);
+    table_entry(REG_EYE_BASE, -1, -1);
+    table_entry(REG_EYE_PITCH, 32'h3FF, -1);
+    table_entry(REG_MESH_BASE, 32'h7FFF_FFFF, -1);
+    table_entry(REG_MESH_PITCH, 32'hFFFF, -1);
+    table_entry(REG_MESH_GRID, 32'hFF, -1);
+    table_entry(REG_LENS_CENTER, -1, -1);
+    table_entry(REG_POSE_TICK, 32'hFFFF, -1);
+    table_entry(32'h3C, 0, -1);
+    table_entry(32'h50, 0, -1);
+    table_entry(32'hFFFC, 0, -1);
+    table_entry(REG_ID, ID_VALUE, -1);
+    foreach (table_address[k]) reg_write(table_address[k], -1);
+    expect_table("field after writing ones");
+  endtask
+
+  task automatic test_reset_reg();
+    int value;
+    longint start;
+    longint pixels;
+    int count;
+    check_register_map();
+    reg_expect(REG_STATUS, 3, 32'hFFFF_FFFF, "STATUS after reset");
+    reg_expect(REG_LATE_COUNT, 0, 32'hFFFF_FFFF, "LATE_COUNT reset value");
+    check_register_fields();
+
+    small_setup(2, 180);
+    send_still_pose(24, -16, 100, 14, 21);
+    set_ctrl(1, 0);
+    lock_link();
+    reg_write(REG_LEAD, 3000);
+    reg_expect(REG_LEAD, lead, 32'hFFFF_FFFF, "LEAD written while enabled");
+    reg_write(REG_H_TIMING, 0);
+    count_band_reads(count);
+    wait_bands(2);
+
+    // Register reset in the middle of a band
+    start = link_start(0, lead + 200);
+    arm_hold(start - lead - 50, count / 2);
+    while (!hold_active && cycle < start + 20000) @(posedge core_clk);
+    wait_cycles(200);
+    rx_unlock();
+    $display("[%0t] register reset asserted mid-band for 100 ns", $realtime);
+    rx_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    reg_rst_n = 0;
+    #100;
+    @(posedge reg_clk);
+    fork
+      begin
+        #(drive_delay);
+        reg_rst_n = 1;
+      end
+      reg_start(0, REG_ID, 0);
+    join
+    reg_finish(value, 0);
+    if (value != ID_VALUE) fail($sformatf("ID %h in the first access after the register reset", value));
+    rx_quiet_until = cycle + 200;
+    check_register_map();
+    #300;
+    hold_release = 1;
+    hold_armed = 0;
+    #200;
+    rx_expect_idle = 1;
+    pixels = rx_pixels;
+    #2000;
+    rx_expect_idle = 0;
+    if (rx_pixels - pixels < 500) fail("lane clocks not running after the register reset");
+    program_registers();
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(2);
+    expect_late_count(0);
+  endtask
+
+  // Minimum-length resets swept over a register handshake and a mesh burst
+  task automatic sweep_reset(int combination, real length_ns);
+    pulse_resets(combination == 0 || combination == 3, combination == 1 || combination == 3,
+                 combination == 2 || combination == 3, length_ns);
+  endtask
+
+  task automatic after_sweep_reset(int combination, bit enabled);
+    int value;
+    wait_alive();
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after reset");
+    if (enabled && combination < 2) begin
+      reg_expect(REG_LEAD, lead, 32'hFFFF_FFFF, "LEAD after reset");
+    end else begin
+      value = random32();
+      reg_write(REG_LENS_CENTER, value);
+      reg_expect(REG_LENS_CENTER, value, 32'hFFFF_FFFF, "LENS_CENTER after reset");
+    end
+    if (combination >= 2) reg_expect(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after register reset");
+  endtask
+
+  task automatic test_reset_sweep();
+    string names [4] = '{"core", "fabric", "register", "all"};
+    longint request_cycle;
+    longint handshake;
+    longint beats;
+    int value;
+    $display("[%0t] reset_sweep: resets held 100 ns", $realtime);
+
+    // Length of one register write, from request to acknowledge
+    @(posedge reg_clk);
+    reg_start(1, REG_LENS_CENTER, 32'h1234_5678);
+    request_cycle = cycle;
+    reg_finish(value, 0);
+    handshake = cycle - request_cycle + 2;
+    if (handshake > 64) handshake = 64;
+    $display("[%0t] reset_sweep: a register write takes %0d core cycles", $realtime, handshake - 2);
+
+    for (int combination = 0; combination < 4 + loop_slack; combination++) begin
+      $display("[%0t] reset_sweep: %s reset over a register write, %0d offsets", $realtime, names[combination],
+               handshake);
+      for (int offset = 0; offset < handshake; offset++) begin
+        @(posedge reg_clk);
+        fork
+          begin
+            reg_start(1, REG_EYE_PITCH, offset);
+            reg_finish(value, 1);
+          end
+          begin
+            wait_cycles(offset);
+            sweep_reset(combination, 100.0);
+          end
+        join
+        after_sweep_reset(combination, 0);
+      end
+    end
+
+    small_setup(2, 180);
+    latency_ns[0] = 20.0;
+    latency_ns[1] = 20.0;
+    for (int combination = 0; combination < 4 + loop_slack; combination++) begin
+      $display("[%0t] reset_sweep: %s reset over a mesh burst, 12 offsets", $realtime, names[combination]);
+      for (int offset = 0; offset < 12 + loop_slack; offset++) begin
+        if (combination >= 2) program_registers();
+        beats = beat_count[1];
+        set_ctrl(1, 0);
+        for (int k = 0; k < 4000 && beat_count[1] == beats; k++) @(posedge fab_clk);
+        if (beat_count[1] == beats) fail("no mesh burst after enable");
+        repeat (offset) @(posedge fab_clk);
+        sweep_reset(combination, 100.0);
+        after_sweep_reset(combination, 1);
+        set_ctrl(0, 0);
+        #200;
+      end
+    end
+
+    // Core reset just after a tile beat, the fabric reset a few cycles behind it
+    $display("[%0t] reset_sweep: core then fabric reset after a tile beat, 4 offsets", $realtime);
+    small_setup(2, 180);
+    for (int offset = 0; offset < 4 + loop_slack; offset++) begin
+      send_still_pose(24, -16, 100, 14, 21);
+      beats = beat_count[0];
+      set_ctrl(1, 0);
+      for (int k = 0; k < 8000 && beat_count[0] == beats; k++) @(posedge fab_clk);
+      if (beat_count[0] == beats) fail("no tile beat after enable");
+      repeat (offset % 2) @(posedge fab_clk);
+      core_rst_n = 0;
+      repeat (1 + 2 * (offset / 2)) @(posedge fab_clk);
+      fab_rst_n = 0;
+      #100;
+      core_rst_n = 1;
+      fab_rst_n = 1;
+      after_sweep_reset(0, 1);
+      set_ctrl(0, 0);
+      #500;
+    end
+
+    $display("[%0t] reset_sweep: frame after the sweep", $realtime);
+    pulse_resets(1, 1, 1, 100.0);
+    wait_alive();
+    program_registers();
+    pose_history.push_back(still_pose(0, 0, 0, 0, 0));
+    send_still_pose(24, -16, 100, 14, 21);
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(2);
+    expect_late_count(0);
+  endtask
+
+  // Three bands after a sample, the last of which must use it
+  task automatic wait_pose_bands();
+    wait_bands(3);
+    if (rx_log_candidate[$] != pose_history.size() - 1)
+      fail($sformatf("band used pose sample %0d, not the newest, %0d", rx_log_candidate[$], pose_history.size() - 1));
+  endtask
+
+  // First resets of the minimum length from whatever state the simulator starts in
+  task automatic test_power_up();
+    $display("[%0t] power_up: all three resets held 100 ns from the start state", $realtime);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-up");
+    reg_expect(REG_STATUS, 3, 32'hFFFF_FFFF, "STATUS after power-up");
+    small_setup(2, 180);
+    send_still_pose(24, -16, 100, 14, 21);
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(2);
+    expect_late_count(0);
+  endtask
+
+  // Pose and pupil extrapolation, taken from each sample's own age
+  task automatic test_pose();
+    logic [127:0] word;
+    int index;
+    blank_cycles = 720;
+    small_panel(2, 180);
+    grid_nx = 3;
+    grid_ny = 3;
+    mesh_affine(600.0, 300.0, 1.2, 1.1, 0.05, 0.1, 2.5, 1.5, 3.0);
+    program_registers();
+    pose_history.push_back(still_pose(0, 0, 0, 0, 0));
+    set_ctrl(1, 0);
+    lock_short_blank();
+
+    $display("[%0t] pose: still sample", $realtime);
+    send_still_pose(40, -24, 300, 40, 72);
+    wait_pose_bands();
+
+    $display("[%0t] pose: sample aged past 2^20 cycles, rates of both signs, offset saturates, pupil clamps", $realtime);
+    word = pose_word(900, 32000, 50, -200, 2047, -60, 50, 240, 10, 31, -32);
+    send_pose(word, extrapolate(word, (1 << 20) - 1));
+    wait_pose_bands();
+
+    $display("[%0t] pose: POSE_TICK 1000, age 400 ticks, small rates", $realtime);
+    rx_unlock();
+    set_ctrl(0, 0);
+    pose_tick = 1000;
+    reg_write(REG_POSE_TICK, pose_tick);
+    word = pose_word(400, 10, 20, 30, 2, -2, 2, 60, 90, 2, -2);
+    send_pose(word, extrapolate(word, 400000));
+    set_ctrl(1, 0);
+    lock_short_blank();
+    wait_pose_bands();
+
+    $display("[%0t] pose: two samples back to back, the newer one stands", $realtime);
+    word = pose_word(0, -300, 200, 900, 0, 0, 0, 200, 30, 0, 0);
+    queue_pose(word, extrapolate(word, 0));
+    word = pose_word(0, 70, -50, -150, 0, 0, 0, 33, 97, 0, 0);
+    send_pose(word, extrapolate(word, 0));
+    wait_pose_bands();
+  endtask
+
+  // Run the selected test
+  initial begin
+    #0.01;
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    reg_rst_n = 0;
+    #0.19;
+    $display("[%0t] test %s, seed %0d, core period %0.4f ns", $realtime, test, seed, core_period);
+    if (test == "reset_sweep" || test == "power_up") pulse_resets(1, 1, 1, 99.8);
+    else pulse_resets(1, 1, 1, 200.0);
+    wait_alive();
+    case (test)
+      "workload": test_workload();
+      "fabric_over": test_fabric_over();
+      "stalls": test_stalls();
+      "mesh": test_mesh();
+      "late": test_late();
+      "late_edge": test_late_edge();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "reset_reg": test_reset_reg();
+      "reset_sweep": test_reset_sweep();
+      "pose": test_pose();
+      "power_up": test_power_up();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
