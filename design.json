@@ -89,8 +89,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +under_ns=188",
-      "+test=fabric_over +over_ns=256",
+      "+test=workload +under_ns=412",
+      "+test=fabric_over +over_ns=562",
       "+test=stalls +seed=1",
       "+test=mesh",
       "+test=late",
@@ -98,7 +98,8 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_reg",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_sweep",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7",
       "+test=pose"
     ]
   },

@@ -148,7 +148,7 @@ What they check
      - under 6 s each
      - every fault found
 
-The times are wall-clock on two threads of the shared build machine, and
+The times are wall-clock on two threads of a build machine that runs other jobs, and
 vary with its load. The whole script, including the 19 compilations, took
 10 minutes. The message model used about 750 MB and the pipeline model about
 700 MB.

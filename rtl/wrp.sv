@@ -3,7 +3,7 @@
 module wrp
   import wrp_pkg::*;
 #(
-  parameter int TAG_ENTRIES = 32
+  parameter int TAG_ENTRIES = 64
 ) (
   input  logic         core_clk,
   input  logic         fab_clk,

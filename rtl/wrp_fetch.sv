@@ -58,7 +58,9 @@ module wrp_fetch (
   output logic [255:0] cache_wdata
 );
 
-  localparam int TILE_TAGS = 64;
+  localparam int TILE_RECORDS = 96;
+  localparam int RECORD_PTR_W = $clog2(TILE_RECORDS);
+  localparam int TILE_CNT_W = $clog2(6 * TILE_RECORDS + 1);
   localparam int MESH_TAGS = 8;
   localparam int TILE_REQ_W = 35 + 6 + 1 + 2;
   localparam int MESH_REQ_W = 35 + 2 + 1;
@@ -103,14 +105,29 @@ module wrp_fetch (
   logic                  ar_clk;
   logic [34:0]           ar_addr;
 
-  // Outstanding read tags, pushed at address load and popped at the last beat
-  logic [TILE_TAGS-1:0] tile_tag_clk;
-  logic [8:0]           tile_tag [TILE_TAGS];
-  logic [5:0]           tile_head;
-  logic [5:0]           tile_tail;
-  logic [6:0]           tile_outstanding;
-  logic [6:0]           tile_outstanding_next;
-  logic [6:0]           tile_stale;
+  // Outstanding tile reads, one record a slot with a mask of its (half, color) units
+  logic [TILE_RECORDS-1:0]  record_clk;
+  logic [5:0]               record_slot [TILE_RECORDS];
+  logic [5:0]               record_mask [TILE_RECORDS];
+  logic [RECORD_PTR_W-1:0]  record_head;
+  logic [RECORD_PTR_W-1:0]  record_tail;
+  logic [RECORD_PTR_W-1:0]  record_last;
+  logic [RECORD_PTR_W:0]    record_count;
+  logic [5:0]               record_done;
+  logic [5:0]               last_slot;
+  logic [2:0]               last_unit;
+  logic [2:0]               req_unit;
+  logic [5:0]               req_bit;
+  logic                     record_append;
+  logic [RECORD_PTR_W-1:0]  record_target;
+  logic                     record_new;
+  logic [5:0]               head_left;
+  logic [5:0]               head_bit;
+  logic [2:0]               head_unit;
+  logic                     head_record_end;
+  logic [TILE_CNT_W-1:0] tile_outstanding;
+  logic [TILE_CNT_W-1:0] tile_outstanding_next;
+  logic [TILE_CNT_W-1:0] tile_stale;
   logic [2:0]           mesh_tag [MESH_TAGS];
   logic [2:0]           mesh_head;
   logic [2:0]           mesh_tail;
@@ -263,7 +280,7 @@ module wrp_fetch (
   assign core_seen = treq_fab_view && fill_fab_view;
 
   // Arbitrate round robin between tile and mesh requests
-  assign tile_room = tile_outstanding != 7'(TILE_TAGS);
+  assign tile_room = record_count != (RECORD_PTR_W + 1)'(TILE_RECORDS);
   assign mesh_room = mesh_outstanding != 4'(MESH_TAGS);
   assign tile_wants = tile_req_valid && tile_room;
   assign mesh_wants = mesh_req_valid && mesh_room;
@@ -305,24 +322,58 @@ module wrp_fetch (
   // a count of them marks every one stale.
   assign tile_push = tile_req_ready;
   assign mesh_push = mesh_req_ready;
-  assign tile_outstanding_next = tile_outstanding + 7'(tile_push) - 7'(tile_pop);
+  assign tile_outstanding_next = tile_outstanding + TILE_CNT_W'(tile_push) - TILE_CNT_W'(tile_pop);
   assign mesh_outstanding_next = mesh_outstanding + 4'(mesh_push) - 4'(mesh_pop);
 
-  for (genvar i = 0; i < TILE_TAGS; i++) begin : g_tile_tag
-    wrp_clock_gate u_tag_gate (
+  // Add a read to the newest record when it is for the same slot and a later unit, as the
+  // units of one tile record arrive in order. The head record is never extended, so its
+  // mask holds still while its beats return.
+  assign req_unit = tile_req[2] ? 3'(tile_req[1:0]) + 3'd3 : 3'(tile_req[1:0]);
+  assign req_bit = 6'(1) << req_unit;
+  assign record_last = record_tail == '0 ? RECORD_PTR_W'(TILE_RECORDS - 1) : record_tail - 1'b1;
+  assign record_append = record_count > (RECORD_PTR_W + 1)'(1) && last_slot == tile_req[8:3] && req_unit > last_unit;
+  assign record_target = record_append ? record_last : record_tail;
+  assign record_new = tile_push && !record_append;
+
+  always_ff @(posedge fab_clk) begin
+    if (tile_push) begin
+      last_slot <= tile_req[8:3];
+      last_unit <= req_unit;
+    end
+  end
+
+  for (genvar i = 0; i < TILE_RECORDS; i++) begin : g_record
+    wrp_clock_gate u_record_gate (
       .clk     (fab_clk),
-      .en      (tile_push && tile_tail == 6'(i)),
+      .en      (tile_push && record_target == RECORD_PTR_W'(i)),
       .test_en (scan_en),
-      .gclk    (tile_tag_clk[i])
+      .gclk    (record_clk[i])
     );
 
-    logic [8:0] tag;
+    logic [5:0] slot;
+    logic [5:0] mask;
 
-    always_ff @(posedge tile_tag_clk[i]) begin
-      tag <= tile_req[8:0];
+    always_ff @(posedge record_clk[i]) begin
+      slot <= tile_req[8:3];
+      mask <= req_bit | (mask & {6{record_append}});
     end
 
-    assign tile_tag[i] = tag;
+    assign record_slot[i] = slot;
+    assign record_mask[i] = mask;
+  end
+
+  // Take the head record's units lowest first
+  assign head_left = record_mask[record_head] & ~record_done;
+  assign head_bit = head_left & ~(head_left - 1'b1);
+  assign head_record_end = (head_left & ~head_bit) == 6'd0;
+
+  always_comb begin
+    head_unit = '0;
+    for (int u = 0; u < 6; u++) begin
+      if (head_bit[u]) begin
+        head_unit = 3'(u);
+      end
+    end
   end
 
   always_ff @(posedge fab_clk) begin
@@ -333,8 +384,10 @@ module wrp_fetch (
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      tile_head <= '0;
-      tile_tail <= '0;
+      record_head <= '0;
+      record_tail <= '0;
+      record_count <= '0;
+      record_done <= '0;
       tile_outstanding <= '0;
       tile_stale <= '0;
       mesh_head <= '0;
@@ -342,17 +395,21 @@ module wrp_fetch (
       mesh_outstanding <= '0;
       mesh_stale <= '0;
     end else begin
-      if (tile_push) begin
-        tile_tail <= tile_tail + 6'd1;
+      if (record_new) begin
+        record_tail <= record_tail == RECORD_PTR_W'(TILE_RECORDS - 1) ? '0 : record_tail + 1'b1;
       end
-      if (tile_pop) begin
-        tile_head <= tile_head + 6'd1;
+      if (tile_pop && head_record_end) begin
+        record_head <= record_head == RECORD_PTR_W'(TILE_RECORDS - 1) ? '0 : record_head + 1'b1;
+        record_done <= '0;
+      end else if (tile_pop) begin
+        record_done <= record_done | head_bit;
       end
+      record_count <= record_count + (RECORD_PTR_W + 1)'(record_new) - (RECORD_PTR_W + 1)'(tile_pop && head_record_end);
       tile_outstanding <= tile_outstanding_next;
       if (!core_seen) begin
         tile_stale <= tile_outstanding_next;
-      end else if (tile_pop && tile_stale != 7'd0) begin
-        tile_stale <= tile_stale - 7'd1;
+      end else if (tile_pop && tile_stale != '0) begin
+        tile_stale <= tile_stale - 1'b1;
       end
       if (mesh_push) begin
         mesh_tail <= mesh_tail + 3'd1;
@@ -403,16 +460,16 @@ module wrp_fetch (
   assign axi_rready = rready;
 
   // Dispatch the head beat by its read ID, and drop it once the core is seen in reset
-  assign head_tile_tag = tile_tag[tile_head];
+  assign head_tile_tag = {record_slot[record_head], head_unit > 3'd2, head_unit > 3'd2 ? 2'(head_unit - 3'd3) : 2'(head_unit)};
   assign head_mesh_tag = mesh_tag[mesh_head];
-  assign head_tile_live = core_seen && tile_outstanding != 7'd0 && tile_stale == 7'd0;
+  assign head_tile_live = core_seen && tile_outstanding != '0 && tile_stale == '0;
   assign head_mesh_live = core_seen && mesh_outstanding != 4'd0 && mesh_stale == 4'd0;
 
   assign tile_write = main_valid && !main_id && head_tile_live && (!spare_valid || fill_push_ready);
   assign tile_take = main_valid && !main_id && (!head_tile_live || tile_write);
   assign mesh_take = main_valid && main_id && (!head_mesh_live || beat_load);
   assign head_take = tile_take || mesh_take;
-  assign tile_pop = tile_take && tile_outstanding != 7'd0;
+  assign tile_pop = tile_take && tile_outstanding != '0;
   assign mesh_pop = mesh_take && main_last && mesh_outstanding != 4'd0;
 
   // Write the cache in the cycle the completion enters its crossing, or the spare

@@ -138,9 +138,19 @@ module wrp_sched_replay
     end
   end
 
+  // Judge the checks only after a reset has acted. The flag is two-state, so simulation starts it
+  // at 0 from any start state, and it drives nothing but the checks.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the bank keys share columns and rows by parity
   always_ff @(posedge clk) begin
-    if (rst_n && front_q && c3_valid) begin
+    if (reset_seen && rst_n && front_q && c3_valid) begin
       for (int c = 0; c < 3; c++) begin
         assert (c3_key.color[c].bank[2].tile_x == c3_key.color[c].bank[0].tile_x);
         assert (c3_key.color[c].bank[3].tile_x == c3_key.color[c].bank[1].tile_x);
@@ -269,7 +279,7 @@ module wrp_sched_replay
 
   // Check that the queue never holds more than one stall's pixels
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (reset_seen && rst_n && !clear) begin
       assert (2'(tail_q - head_q) <= 2'(SLOTS));
       assert (!(write_c3 && 2'(tail_q - head_q) == 2'(SLOTS) && !pass));
     end

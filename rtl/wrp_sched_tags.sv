@@ -77,6 +77,8 @@ module wrp_sched_tags
 );
 
   localparam int GROUPS = (TAG_ENTRIES + 7) / 8;
+  localparam int INDEX_W = $clog2(TAG_ENTRIES);
+  localparam int READ_COUNT_W = $clog2(6 * TAG_ENTRIES + 1);
 
   // A walker lookup waiting for L2
   typedef struct packed {
@@ -155,10 +157,12 @@ module wrp_sched_tags
   logic [TAG_ENTRIES-1:0]       release_mark;
   logic [TAG_ENTRIES-1:0]       free_now;
   logic [3:0]                   doomed_q;
-  logic [TAG_ENTRIES-1:0]       first_mask_q;
   logic                         first_done_q;
   logic                         first_span;
-  logic [TAG_ENTRIES-1:0]       pending_vector;
+  logic [READ_COUNT_W-1:0]      reads_out_q;
+  logic [READ_COUNT_W-1:0]      reads_out_next;
+  logic [READ_COUNT_W-1:0]      first_wait_q;
+  logic [2:0]                   push_reads;
   logic [2:0]                   fill_unit;
 
   // Lowest set bit, by groups of eight to keep the priority chain short
@@ -259,11 +263,28 @@ module wrp_sched_tags
     return found;
   endfunction
 
+  // Judge the checks only after a reset has acted. The flags are two-state, so simulation starts them
+  // at 0 from any start state, and they drive nothing but the checks. The match vectors have no
+  // reset, so they are judged only once a compare after the reset has loaded them.
+  bit reset_seen;
+  bit match_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      match_loaded <= 1'b0;
+    end else if (compare_load) begin
+      match_loaded <= 1'b1;
+    end
+  end
+
   // Check at each edge that no key matches two entries and that every miss of a walked pixel waits on a requested half
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int p = 0; p < 12; p++) begin
-        assert ((match_q[p] & (match_q[p] - 1'b1)) == '0);
+    if (reset_seen && rst_n) begin
+      if (match_loaded) begin
+        for (int p = 0; p < 12; p++) begin
+          assert ((match_q[p] & (match_q[p] - 1'b1)) == '0);
+        end
       end
       if (check_valid && !doomed_q[check_band]) begin
         for (int c = 0; c < 3; c++) begin
@@ -409,32 +430,46 @@ module wrp_sched_tags
   assign band_walked = l2_commit & l2_span_last_q & l2_band_last_q;
   assign walked_band = l2_band_q;
 
-  // Entries of the band's first span, whose reads must all be back before the pixel stream starts
-  assign first_span = (l2_band_q == first_band) & (l2_span_q == '0);
-
+  // Count tile reads requested and not yet filled
   always_comb begin
-    for (int e = 0; e < TAG_ENTRIES; e++) begin
-      pending_vector[e] = |requested_q[e];
+    push_reads = '0;
+    for (int u = 0; u < 6; u++) begin
+      push_reads = push_reads + 3'(request_mask[u]);
     end
   end
+
+  assign reads_out_next = reads_out_q + (request_push ? READ_COUNT_W'(push_reads) : '0) - READ_COUNT_W'(fill_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || !fab_alive) begin
+      reads_out_q <= '0;
+    end else begin
+      reads_out_q <= reads_out_next;
+    end
+  end
+
+  // Hold the band's first coordinate until every read requested up to its first span has filled. Fills
+  // return in request order, so counting them down is exact, while a test of the entries' requested
+  // states would also wait for halves that later spans asked for.
+  assign first_span = (l2_band_q == first_band) & (l2_span_q == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       first_band <= '0;
       first_done_q <= 1'b0;
-      first_mask_q <= '0;
+      first_wait_q <= '0;
       first_ready <= 1'b0;
     end else begin
-      first_ready <= first_done_q & ~(|(first_mask_q & pending_vector)) & ~walk_begin;
+      first_ready <= first_done_q & (first_wait_q == '0) & ~walk_begin;
       if (walk_begin) begin
         first_band <= walk_begin_band;
         first_done_q <= 1'b0;
-        first_mask_q <= '0;
-      end else if (l2_commit && first_span) begin
-        first_mask_q <= first_mask_q | l2_write;
-        if (l2_span_last_q) begin
-          first_done_q <= 1'b1;
-        end
+        first_wait_q <= '0;
+      end else if (l2_commit && first_span && l2_span_last_q) begin
+        first_done_q <= 1'b1;
+        first_wait_q <= fab_alive ? reads_out_next : '0;
+      end else if (fill_valid && first_wait_q != '0) begin
+        first_wait_q <= first_wait_q - 1'b1;
       end
     end
   end
@@ -590,9 +625,16 @@ module wrp_sched_tags
     end
   end
 
+  // Check that every fill completion finds its entry waiting for it
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && !clear && fill_valid) begin
+      assert (used_q[fill_slot[INDEX_W-1:0]] && requested_q[fill_slot[INDEX_W-1:0]][fill_unit]);
+    end
+  end
+
   // Check that a tile never has two entries
   always_ff @(posedge clk) begin
-    if (rst_n && l2_valid_q) begin
+    if (reset_seen && rst_n && l2_valid_q) begin
       assert ((l2_hit_vector & (l2_hit_vector - 1'b1)) == '0);
     end
   end

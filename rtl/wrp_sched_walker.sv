@@ -221,9 +221,19 @@ module wrp_sched_walker
     end
   end
 
+  // Judge the checks only after a reset has acted. The flag is two-state, so simulation starts it
+  // at 0 from any start state, and it drives nothing but the checks.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no span needs more than a quarter of the table
   always_ff @(posedge clk) begin
-    if (rst_n && w2_step && w2_end) begin
+    if (reset_seen && rst_n && w2_step && w2_end) begin
       assert (32'(w2_used_q) + 32'(w2_need != 6'd0) <= TAG_ENTRIES / 4);
     end
   end

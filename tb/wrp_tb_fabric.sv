@@ -74,8 +74,9 @@ module wrp_tb_fabric (
       error0.push_back(error_beats > 0);
       if (error_beats > 0) error_beats--;
       held0.push_back(0);
+      if (log_reads) read_log.push_back(longint'(address));
       if (hold_armed && cycle >= hold_after) begin
-        if (hold_seen == hold_skip) begin
+        if (hold_address >= 0 ? longint'(address) == hold_address : hold_seen == hold_skip) begin
           held0[$] = 1;
           hold_armed = 0;
           hold_active = 1;

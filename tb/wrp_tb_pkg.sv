@@ -54,7 +54,7 @@ package wrp_tb_pkg;
   int center_u = 2048 * 16;
   int center_v = 2048 * 16;
   int pose_tick = 1188;
-  int tag_entries = 32;
+  int tag_entries = 64;
   int core_resets = 0;
   bit bp_off = 0;
   real core_half_ns = 0.42085;
@@ -74,8 +74,9 @@ package wrp_tb_pkg;
   pose_t pose_history [$];
   int pose_floor = 0;
 
-  // Band meshes of the receiver's candidates, [candidate][top or bottom][vertex][value]
-  int candidate_mesh [CANDIDATES][2][MAX_VERTS][6];
+  // Band meshes of the receiver's candidates and one spare, [candidate][top or bottom][vertex][value]
+  localparam int SPARE = CANDIDATES;
+  int candidate_mesh [CANDIDATES + 1][2][MAX_VERTS][6];
 
   // Core cycle count, kept by the top
   longint cycle = 0;
@@ -101,16 +102,24 @@ package wrp_tb_pkg;
   bit hold_active = 0;
   bit hold_release = 0;
   longint hold_cycle = 0;
+  longint hold_address = -1;
   bit drop_check = 1;
 
   // Hold the tile read numbered skip (from 0) among those accepted from core cycle after on
   function automatic void arm_hold(longint after, int skip);
     hold_after = after;
     hold_skip = skip;
+    hold_address = -1;
     hold_seen = 0;
     hold_active = 0;
     hold_release = 0;
     hold_armed = 1;
+  endfunction
+
+  // Hold the first tile read of one address accepted from core cycle after on
+  function automatic void arm_hold_address(longint after, longint address);
+    arm_hold(after, 0);
+    hold_address = address;
   endfunction
 
   // Fabric model counts
@@ -120,6 +129,8 @@ package wrp_tb_pkg;
   longint interleaved_beats = 0;
   longint first_mesh_beat_cycle = -1;
   longint last_tile_ar_cycle = 0;
+  bit log_reads = 0;
+  longint read_log [$];
 
   // Pose source queue and counts
   logic [127:0] pose_queue [$];
@@ -468,6 +479,38 @@ package wrp_tb_pkg;
     end
     why = $sformatf("scale %0.3f, slope %0.3f, color spread %0d in u and %0d in v", scale, slope, spread_u, spread_v);
     return scale <= 1.25 && slope <= 0.25 && spread_u <= 12 && spread_v <= (tag_entries >= 48 ? 12 : 4);
+  endfunction
+
+  // Byte address of the tile read that holds texel (x, y) of one color
+  function automatic longint texel_read(int color, int x, int y);
+    return eye_addr + (longint'(y >> 3) * eye_pitch + longint'(x >> 3)) * 256 + ((y >> 2) & 1) * 96 + color * 32;
+  endfunction
+
+  // Tile reads that the footprints of a candidate band's pixels use
+  bit needed_reads [longint];
+
+  function automatic void band_reads(int slot);
+    int u0;
+    int v0;
+    int fu;
+    int fv;
+    needed_reads.delete();
+    for (int y = 0; y < 16 + loop_slack; y++) begin
+      for (int x = 0; x < h_active; x++) begin
+        for (int color = 0; color < 3 + loop_slack; color++) begin
+          coordinate(slot, 2 * color, x, y, u0, fu);
+          coordinate(slot, 2 * color + 1, x, y, v0, fv);
+          for (int k = 0; k < 4 + loop_slack; k++) needed_reads[texel_read(color, u0 + (k & 1), v0 + (k >> 1))] = 1;
+        end
+      end
+    end
+  endfunction
+
+  // Distinct tiles among the needed reads
+  function automatic int needed_tiles();
+    bit tiles [longint];
+    foreach (needed_reads[address]) tiles[(address - eye_addr) >> 8] = 1;
+    return tiles.size();
   endfunction
 
   // Distinct tiles that the 8 pixels of a span touch, all colors

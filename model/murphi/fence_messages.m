@@ -93,7 +93,7 @@ var
   faults_left: 0..FAULTS;
   doomed: array [tag_t] of boolean;
 
--- Queue helpers
+-- Queue operations
 
 procedure push_treq(slot: slot_t; half: half_t; color: color_t; tile: tile_t);
 begin
@@ -149,7 +149,7 @@ begin
   undefine span[span_count];
 end;
 
--- Tag table helpers
+-- Tag table functions
 
 function pending(s: slot_t): boolean;
 begin

@@ -114,7 +114,7 @@ var
   lates_left: 0..LATES;
   abandoned: array [tag_t] of boolean;
 
--- Pixel helpers
+-- Pixel functions
 
 procedure empty(var p: pixel_t);
 begin
@@ -141,7 +141,7 @@ begin
   return p.band = band;
 end;
 
--- Tag table helpers
+-- Tag table functions
 
 procedure free_entry(s: slot_t);
 begin
