@@ -1034,6 +1034,8 @@ module wrp_tb;
       wait_band_closed(0, start);
       rx_late_allowed = 0;
       $display("[%0t] %s: band of the reset %s", $realtime, label, rx_log_black[$] >= 0 ? "late" : "on time");
+      if (!core && needed_reads.exists(held_address) && rx_log_black[$] < 0)
+        fail($sformatf("%s: band 0 on time though its pixels use the lost read %h", label, held_address));
       wait_bands(1);
       if (!last_band_exact()) fail($sformatf("%s: band after the reset not exact", label));
       reg_read(REG_LATE_COUNT, late_after);
@@ -1060,6 +1062,36 @@ module wrp_tb;
     expect_late_count(0);
   endtask
 
+  // Fab reset with no read outstanding while band 0 is on the link: that band and the next stay exact
+  task automatic idle_fab_reset();
+    longint start;
+    longint limit;
+    int late_before;
+    bit idle;
+    start = link_start(0, lead + 200);
+    reg_read(REG_LATE_COUNT, late_before);
+    wait_until(start + 12 * longint'(h_total));
+    limit = start + 18 * longint'(h_total);
+    idle = 0;
+    while (!idle && cycle < limit) begin
+      @(posedge fab_clk);
+      idle = fabric.address0.size() == 0 && fabric.address1.size() == 0 && !axi_arvalid
+             && cycle - last_tile_ar_cycle > 200;
+    end
+    if (!idle) begin
+      fail("fabric never idle in the middle of band 0");
+      return;
+    end
+    $display("[%0t] fabric reset with no read outstanding, band 0 at link line %0d", $realtime,
+             (cycle - start) / (2 * h_total));
+    pulse_resets(0, 1, 0, 100.0);
+    wait_band_closed(0, start);
+    if (!last_band_exact()) fail("band on the link during a fabric reset with no read outstanding not exact");
+    wait_bands(1);
+    if (!last_band_exact()) fail("band after a fabric reset with no read outstanding not exact");
+    expect_late_count(late_before);
+  endtask
+
   task automatic test_reset_fab();
     int count;
     longint start;
@@ -1074,6 +1106,7 @@ module wrp_tb;
     reset_trial(0, 1, 4, "fabric reset, every entry pending", 100.0, 0);
     reset_trial(0, 1, count - 20 > 0 ? count - 20 : 1, "fabric reset, 20 entries pending", 100.0, 0);
     reset_trial(0, 1, count - 1 > 0 ? count - 1 : 0, "fabric reset, 1 entry pending", 100.0, 0);
+    idle_fab_reset();
 
     // Fabric reset while the mesh of band 1 is being fetched
     for (int pass = 0; pass < 2 + loop_slack; pass++) begin
@@ -1376,6 +1409,22 @@ module wrp_tb;
     word = pose_word(0, 70, -50, -150, 0, 0, 0, 33, 97, 0, 0);
     send_pose(word, extrapolate(word, 0));
     wait_pose_bands();
+
+    // Rates of 1024 move the offsets by about 19 LSBs a band, so every band's dt is judged by its pixels
+    $display("[%0t] pose: one sample with rates held over four bands, dt counted from its arrival", $realtime);
+    rx_unlock();
+    set_ctrl(0, 0);
+    word = pose_word(20, 50, -40, 200, 1024, 1024, 1024, 60, 90, 0, 0);
+    send_pose(word, extrapolate(word, 0));
+    rx_timed_word = word;
+    rx_timed_arrival = pose_accept_cycle + 10;
+    rx_timed_pose = 1;
+    set_ctrl(1, 0);
+    lock_short_blank();
+    wait_bands(4);
+    for (int k = rx_log_black.size() - 4; k < rx_log_black.size(); k++)
+      if (rx_log_black[k] >= 0 || rx_log_errors[k] != 0) fail("band extrapolated from the held sample not exact");
+    rx_timed_pose = 0;
   endtask
 
   // Run the selected test

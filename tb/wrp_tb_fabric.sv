@@ -82,6 +82,7 @@ module wrp_tb_fabric (
           hold_active = 1;
           hold_release = 0;
           hold_cycle = cycle;
+          held_address = longint'(address);
         end
         hold_seen++;
       end

@@ -40,6 +40,21 @@ module wrp_tb_link_rx (
     return ^word == 1'b0;
   endfunction
 
+  // Candidates of a band from the timed sample: dt from its arrival to the link start of line 8, and
+  // one window either side for the crossing and the link's own delay
+  function automatic void open_timed_band(int band);
+    longint dt;
+    dt = cycle + 16 * longint'(h_total) - rx_timed_arrival + longint'(rx_timed_word[15:0]) * pose_tick;
+    if (dt + rx_timed_window >= (1 << 20)) fail($sformatf("timed pose: dt %0d too near the 2^20 limit", dt));
+    $display("[%0t] link: band %0d expected at dt %0d +- %0d core cycles", $realtime, band, dt, rx_timed_window);
+    for (int k = 0; k < CANDIDATES + loop_slack; k++) begin
+      build_candidate(k, band, extrapolate(rx_timed_word, dt + (k - 1) * rx_timed_window));
+      live[k] = 1;
+      history_index[k] = pose_history.size() - 1;
+    end
+    live_count = CANDIDATES;
+  endfunction
+
   // Open a band: blend and correct the mesh of every candidate pose
   function automatic void open_band(int band);
     pose_t pose;
@@ -55,6 +70,10 @@ module wrp_tb_link_rx (
     if (first_history < pose_floor) first_history = pose_floor;
     if (first_history < 0) first_history = 0;
     live_count = 0;
+    if (rx_timed_pose) begin
+      open_timed_band(band);
+      return;
+    end
     for (int k = 0; k < CANDIDATES + loop_slack; k++) begin
       live[k] = 0;
       history_index[k] = first_history + k;

@@ -103,6 +103,7 @@ package wrp_tb_pkg;
   bit hold_release = 0;
   longint hold_cycle = 0;
   longint hold_address = -1;
+  longint held_address = -1;
   bit drop_check = 1;
 
   // Hold the tile read numbered skip (from 0) among those accepted from core cycle after on
@@ -110,6 +111,7 @@ package wrp_tb_pkg;
     hold_after = after;
     hold_skip = skip;
     hold_address = -1;
+    held_address = -1;
     hold_seen = 0;
     hold_active = 0;
     hold_release = 0;
@@ -159,6 +161,12 @@ package wrp_tb_pkg;
   int rx_black_events = 0;
   int rx_band_matched = 0;
   longint rx_quiet_until = 0;
+
+  // Sample that the receiver extrapolates itself, from its arrival in the core to each band's line 8
+  bit rx_timed_pose = 0;
+  logic [127:0] rx_timed_word = '0;
+  longint rx_timed_arrival = 0;
+  longint rx_timed_window = 96;
 
   // Pseudo-random numbers, own generator so that a simulator reseed moves nothing
   longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
