@@ -25,12 +25,15 @@ function:
 
 # Judge constraints and taps on the placed database
 early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/ci/early
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(THREADS) --out build/ci/early
 
 floorplan-check: place
-	$(FLOORPLAN_CHECK)
+	$(MAKE) --no-print-directory check-floorplan
 
-ci: function early floorplan-check
+ci:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory floorplan-check
 
 model:
 	bash model/murphi/run.sh

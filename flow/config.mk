@@ -14,7 +14,8 @@ ifeq ($(strip $(WRP_RTL_FILES)),)
 WRP_RTL_FILES := $(WRP_ROOT)/rtl/wrp_pkg.sv $(filter-out %/wrp_pkg.sv,$(sort $(wildcard $(WRP_ROOT)/rtl/*.sv)))
 endif
 export VERILOG_FILES ?= $(WRP_RTL_FILES)
-export SDC_FILE = $(WRP_ROOT)/constraints/wrp_func.sdc
+# The flow reads the functional constraints with the scan enable free (wrp_flow.sdc says why)
+export SDC_FILE = $(WRP_FLOW)/wrp_flow.sdc
 
 # Macros
 WRP_MACROS = fakeregfile_128x64 fakeram_256x64 fakeram7_64x256
@@ -40,11 +41,12 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 841.7
 
 # Floorplan: core 1.6:1, in whole sites (0.054 um) and an even number of rows (0.27 um), 2.16 um margin for the pins
-# The core is sized so that cells, taps and macros fill 56% of it at placement. For the first synthesis
-# of the full RTL (13,200 um2 of cells, 9,854 um2 of macros, about 5% more cells after placement repair)
-# that is 261.792 x 163.62 um (4848 sites by 606 rows).
-WRP_CORE_WIDTH ?= 261.792
-WRP_CORE_HEIGHT ?= 163.62
+# The core is sized so that cells, taps and macros fill 56% of it at placement. The trial placement of the
+# first full RTL grew the cells by 17% from synthesis (scan flops, buffers, taps) and setup repair adds about
+# 2%, so 10,313 um2 of synthesized cells and 9,854 um2 of macros need 39,500 um2: 251.424 x 157.14 um
+# (4656 sites by 582 rows).
+WRP_CORE_WIDTH ?= 251.424
+WRP_CORE_HEIGHT ?= 157.14
 WRP_MARGIN = 2.16
 export DIE_AREA = $(shell python3 -c 'w, h, m = $(WRP_CORE_WIDTH), $(WRP_CORE_HEIGHT), $(WRP_MARGIN); print(0, 0, round(w + 2 * m, 3), round(h + 2 * m, 3))')
 export CORE_AREA = $(shell python3 -c 'w, h, m = $(WRP_CORE_WIDTH), $(WRP_CORE_HEIGHT), $(WRP_MARGIN); print(m, m, round(w + m, 3), round(h + m, 3))')
@@ -69,6 +71,7 @@ export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WRP_FLOW)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(WRP_FLOW)/detail_place_post.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree and repair

@@ -173,3 +173,4 @@ foreach a $boxes {
   }
 }
 utl::report "Macro placement: [llength $boxes] macros placed, $blocked narrow channels blocked"
+

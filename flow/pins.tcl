@@ -35,15 +35,14 @@ set bank_height [lindex [master_size fakeregfile_128x64] 1]
 set west_low [expr {[$core yMin] / double($dbu) + $band_height + 2.0}]
 set cache_low [expr {[$core yMax] / double($dbu) - $::env(WRP_FETCH_STRIP) - $bank_height}]
 
-# North: AXI read master, pose stream and the fabric clock
-set_io_pin_constraint -region top:* -pin_names [ports_matching {axi_* pose_* fab_clk}]
+# North: AXI read master, pose stream, the fabric clock and reset
+set_io_pin_constraint -region top:* -pin_names [ports_matching {axi_* pose_* fab_clk fab_rst_n}]
 
-# West: register port, resets, scan, between the south memories and the cache
+# West: register port, its reset and scan, between the south memories and the cache
 set west_region "left:[format %.2f $west_low]-[format %.2f [expr {$cache_low - 2.0}]]"
-set_io_pin_constraint -region $west_region \
-  -pin_names [ports_matching {reg_* scan_* core_rst_n fab_rst_n reg_rst_n}]
+set_io_pin_constraint -region $west_region -pin_names [ports_matching {reg_* scan_*}]
 
-# East: lanes in the PHY's order, each lane clock amid its six data pins, core_clk just south of them
+# East: lanes in the PHY's order, each lane clock amid its six data pins, core_clk and its reset just south
 # The pins sit 1.08 um (four rows) apart on M4 tracks, so every launch flop gets a row of its own.
 set pitch 1.08
 set track_offset 0.012
@@ -53,7 +52,7 @@ foreach lane {0 1 2} {
   lappend east_pins "lnk_d${lane}\[5\]" "lnk_d${lane}\[4\]" "lnk_d${lane}\[3\]" lnk_clk$lane \
     "lnk_d${lane}\[2\]" "lnk_d${lane}\[1\]" "lnk_d${lane}\[0\]"
 }
-lappend east_pins core_clk
+lappend east_pins core_clk core_rst_n
 set fifo_top [expr {[$core yMin] / double($dbu) + 2 * $bank_height}]
 set middle [expr {($fifo_top + $cache_low) / 2}]
 set y [expr {$middle + $pitch * ([llength $east_pins] - 1) / 2.0}]

@@ -1,0 +1,77 @@
+# Helsingor-WRP
+
+Helsingor-WRP is the beam-racing lens and pupil-swim warp engine of the headset
+display processor, one for each eye. Just before the panel scans out each
+16-line band of a 2160 x 2160, 120 Hz panel, it warps that band of the eye
+buffer through a blend of four calibrated pupil meshes, corrected for the head
+pose and pupil position extrapolated to the band's emission time, and sends
+the pixels to the display PHY over three DDR lanes. It is one flat block,
+`wrp`, in ASAP7 at 1188 MHz, with 20 SRAM macros.
+
+![Placed layout](runs/place_02.png)
+
+The picture is the placed database of run place_02 (see runs/README.rst):
+the twelve tile-cache banks along the north edge, the basis and band-mesh
+memories along the south edge and the output FIFO at the east edge beside the
+link pins.
+
+## State
+
+The RTL of every unit, its bench, the fence's Murphi models, the
+specification and the flow through placement are in place. The design is not
+signed off. It has not been taken through clock-tree synthesis, routing or a
+whole sign-off run, no hand-off view has been built, and the RTL is not
+frozen. Every figure below comes from commit `HEAD` of this file's landing
+unless its run says otherwise.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Band throughput `band_cycles` | at most 36,000 core cycles | 35,172 | bench `test=workload` (CTRL.bp_off, 125 ns fabric round trip) |
+| First coordinate to first FIFO write | at most 15 core cycles | 15 (LATENCY register) | bench `test=workload` |
+| Tile beats a band, lens case | none | 19,703 (model: 19,703) | bench `test=workload` |
+| Tolerated fabric round trip, lens case, 64 entries | specification: 376 fab cycles (model) | exact at 330 fab cycles, band late at 450 | bench `test=workload`, `test=fabric_over` |
+| Bench | every run passes | 12 of 12 | `make test` |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 16 of 20 | `make function` |
+| Fence models | no violation, under 5 minutes a run | 19 runs pass | `make model` |
+| Cells | about 48,000 (estimate) | {CELLS} synthesised, {LOGIC} without buffers, inverters and ties | synth of place_02 |
+| TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | see doc/spec.rst, Table size |
+| Utilization | 56% | {UTIL} | place_02 |
+| Core outline | about 1.6:1, long edge north | 251.4 x 157.1 um (1.60) | place_02 |
+| SLVT share | at most 32% of cells | {SLVT} | synth of place_02 |
+| Setup at SS, func, placed | WNS no worse than -42 ps before the clock tree | {WNS} | place_02 |
+| core_clk skew and insertion | 80 ps, 350 ps | not measured: no clock tree yet | |
+| Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | not measured: no clock tree yet | |
+| Static IR drop | 3% a rail | not measured | |
+| Sign-off | SIGNOFF PASS | not run in full | |
+
+## Building
+
+The project needs these tools on the PATH: `signoff` (the project's sign-off
+command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys,
+Verilator, and for `make model` the Debian package `rumur`.
+
+    make test        # the bench on the RTL (signoff --only lock,design,bench)
+    make model       # the Murphi models of the fence
+    make place       # synthesis, floorplan, power grid and placement
+    make ci          # the landing checks
+
+The test command is `make ci`. It runs the bench and the mutant check, the
+flow through placement, `signoff run --early` on the placed database and
+`scripts/check_floorplan.py`, which holds the placed design and the flow's
+settings to the floorplan and scan rules. Build products go under `build/`.
+
+## Documents
+
+- doc/spec.rst: the specification, with its floorplan, clocking and derived margins
+- doc/interface.rst: ports, registers, memory layouts and link format
+- doc/integration.rst: notes for chip integration
+- doc/design_review.rst: the review table
+- doc/fence_model.rst: the Murphi models
+- tb/README.rst: the bench runs and what each covers
+- runs/README.rst: the table of runs and their records
+
+## Open items
+
+The items that fail or are not yet run stand in `signoff/pending` and
+`tb/pending`. The main ones are the placed setup slack, the clock trees, the
+route, the whole sign-off run and the hand-off views.
