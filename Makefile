@@ -7,7 +7,7 @@ THREADS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: help ci function early floorplan-check model signoff test
+.PHONY: help ci function early floorplan-check model signoff test place-global
 
 help:
 	@echo "make ci         landing checks: function, flow to placement, early sign-off, floorplan check"
@@ -23,12 +23,20 @@ test:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
 
-# Judge constraints and taps on the placed database
-early: place
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(THREADS) --out build/ci/early
+# Place globally, as far as the landing checks need
+GLOBAL_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-floorplan-check: place
-	$(MAKE) --no-print-directory check-floorplan
+place-global:
+	$(FLOW_MAKE) synth
+	$(FLOW_MAKE) floorplan
+	$(FLOW_MAKE) $(GLOBAL_PLACED)
+
+# Judge constraints and taps on the globally placed database
+early: place-global
+	signoff run $(CONFIG) --early $(GLOBAL_PLACED) -j $(THREADS) --out build/ci/early
+
+floorplan-check: place-global
+	WRP_ODB=$(GLOBAL_PLACED) $(MAKE) --no-print-directory check-floorplan
 
 ci:
 	$(MAKE) --no-print-directory function
