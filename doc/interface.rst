@@ -410,10 +410,9 @@ STATUS.axi_error is set by a read beat with a nonzero ``axi_rresp`` and stays
 set until a core reset. Every status register reads 0 while the core domain is
 in reset.
 
-LATENCY is updated when a band's first output FIFO word is written,
-BAND_CYCLES when its last word is written, and FETCH_BEATS when the walker
-finishes the band's last span. A band abandoned before one of these events
-leaves that register as it was.
+LATENCY is updated when a band's first output FIFO word is written, and
+BAND_CYCLES and FETCH_BEATS when its last word is written. A band abandoned
+before one of these events leaves that register as it was.
 
 * BAND_CYCLES counts from the cycle in which the band's first coordinate is
   issued to the cycle in which its last output FIFO word is written. It
@@ -494,7 +493,8 @@ row ``4h + r`` (r from 0 to 3) of the tile, for half h.
 A tile read is one 32-byte beat of one half of one color: ARID 0, ARLEN 0 and
 address ``EYE_BASE × 256 + (ty × EYE_PITCH + tx) × 256 + half × 96 + color × 32``.
 Except while the reads of a core reset drain, the block never has two tile
-reads of one address outstanding. The order of
+reads of one address outstanding. Up to 576 tile reads and eight mesh bursts
+can be outstanding at once. The order of
 tile reads is the walker's and you must not rely on it. The fabric must return
 ID 0 reads in the order that it accepted them.
 
@@ -518,10 +518,10 @@ Pose sample
 -----------
 
 A pose sample is accepted on ``fab_clk`` when ``pose_valid`` and
-``pose_ready`` are both high. Samples pass through a four-deep queue into the
-core, which keeps the newest sample that it has taken. ``pose_ready`` is low
-while the queue is full, which can happen for a few cycles while an
-extrapolation runs.
+``pose_ready`` are both high. Samples cross into the core one at a time, and
+the core keeps the newest sample that it has taken. ``pose_ready`` is low from
+each accepted sample until the core has taken it, about 6 to 8 ``fab_clk``
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -717,9 +717,11 @@ to 16b+15, and bands follow one another across frames.
 * The link start of band b is h = 0 of line 16b.
 * Its warp start is LEAD core cycles earlier. At the warp start, if band b's
   mesh is ready, the fetch walker and the pixel stream start the band. The
-  band's first coordinate is issued once every tile read of the band's first
-  span has returned and the output FIFO has at least 64 free pixel places, so
-  that its first pixels reach the FIFO without a stall.
+  band's first coordinate is issued once every tile read requested up to the
+  end of the walker's lookups for the band's first span has returned, the
+  previous band's last output FIFO word has been written (or that band
+  abandoned), and the FIFO is not almost full (at least 32 free pixel places).
+  Its first pixels then reach the FIFO without a stall, and LATENCY reads 15.
 * The mesh blend for band b+1 starts at band b's warp start. For the first band
   after enable it starts when the core sees the enable. The blend writes the
   band's mesh only after every reader of the previous band to use the same

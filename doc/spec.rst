@@ -6,7 +6,8 @@ one for each eye. Just before the panel scans out each 16-line band, it warps
 that band of the eye buffer through a lens and pupil-swim mesh, corrected for
 the head pose and pupil position extrapolated to the band's emission time, and
 sends the result to the display PHY. It is one flat block, ``wrp``, in ASAP7 at
-1188 MHz, with 20 SRAM macros and about 48,000 standard cells.
+1188 MHz, with 20 SRAM macros and a tag table of 64 entries. Its cell count is
+given in the table of results in the README.
 
 What you see at the ports and registers, including the arithmetic that sets
 every output pixel, is in the Helsingor-WRP interface. This document describes
@@ -160,6 +161,14 @@ cycle into the output FIFO.
      - wrp_ofifo
      - macro write registers, the word is written at the end of the cycle
 
+A band's first coordinate is issued only when three conditions hold together:
+every tile read that the walker has requested up to the end of its lookups for
+the band's first span has filled, counted in request order, the previous band's
+last FIFO word has been written (or that band abandoned), and the FIFO's
+almost-full flag is low. The pixels of the first span then hit at C4, and with
+the pipeline empty at least 32 pixel places are free, so the first word is
+written without a stall.
+
 The first coordinate's pixel reaches the FIFO in the word that it shares with
 the second pixel. Pixel 0 is in C0 in cycle 0 and pixel 1 in cycle 1, so the
 word is in the write registers in cycle 14 and written at that cycle's closing
@@ -205,13 +214,16 @@ and hits only where the state of that key's half and color is valid.
 A miss found at C4 in cycle t reaches every pipeline enable in cycle t+2
 through a registered and replicated stall. The missing pixel and the pixels
 that reach the compare before the stall lands, at most three, are kept in
-order in the replay queue in front of the compare, which tries its head again
-every cycle. Stages C5 to C13 restart two cycles after the head hits. Stages C0
-to C3 restart only once the queue is empty, so the queue never holds more than
-one stall's pixels. Output back-pressure uses the same enables. The output FIFO
-asserts almost-full while fewer than 16 words (32 pixel places) are free, which
-covers the 14 stages from C0 to C13, the three queue entries, the two cycles
-that the stall takes to land and the registered almost-full flag.
+order in the replay queue in front of the compare. The queue holds two
+pixels, the missing pixel and the one compared in the cycle after it, and a
+missing head is compared again every second cycle. Stages C5 to C13 restart two
+cycles after the head hits. Stages C0 to C3 restart only once the queue is
+empty, so the queue never holds more than one stall's pixels. The rules that
+fix this sequence, and the models that check them, are given in Fence protocol
+models. Output back-pressure uses the same enables. The output FIFO asserts
+almost-full while fewer than 16 words (32 pixel places) are free, which covers
+the 14 stages from C0 to C13, the two queue entries, the two cycles that the
+stall takes to land and the registered almost-full flag.
 
 ``wrp_sched`` drives ``front_en`` (C0 to C3) and ``back_en`` (C5 to C13). Stage
 data registers sit behind ``wrp_clock_gate`` cells, so the stall drives a few
@@ -366,6 +378,30 @@ entries sooner and can read more. In the lens case at full width a tile is
 touched only by consecutive spans of one line, so FETCH_BEATS should equal the
 model's count.
 
+Fetch unit
+~~~~~~~~~~
+
+Tile requests cross from the walker to ``wrp_fetch`` through an eight-entry
+asynchronous FIFO, and each becomes one AR with ID 0. The fetch unit keeps its
+outstanding tile reads as 96 records, each a cache slot and a mask of the six
+units of that slot (half 0 and half 1 of each color, in that order). A read
+for the slot of the newest record and a unit above every unit already in its
+mask joins that record, so the reads of one tile share a record and up to 576
+tile reads can be in flight. The walker waits while all 96 records are in use.
+Because ID 0 returns in order, each beat belongs to the lowest unit still open
+in the oldest record. The beat is written into that slot's cache words on
+``fab_clk``, and its completion (slot, half, color) crosses to the core through
+a second eight-entry asynchronous FIFO. A completion can enter that FIFO a few
+cycles after its cache write when the FIFO is full, which only delays it.
+
+Mesh requests cross one at a time, because the blend's next request is taken
+only once the fetch unit has loaded the previous one into AR. The fetch unit
+keeps up to eight mesh bursts outstanding. Mesh beats cross to the blend
+through a single held slot, about 8 fab cycles a beat, and tile beats wait
+behind a mesh beat in the R register while that slot is full. AR alternates
+between tile and mesh requests when both wait. ``axi_rready`` comes from a
+register and rises only when the next beat can move on in its first cycle.
+
 Tolerated fabric round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -418,13 +454,41 @@ The integration requirement on the fabric is the steepest allowed row for the
 chosen size: a tile read must return within 180 fab cycles (225 ns) at 64
 entries, or 125 fab cycles (156 ns) at 32, under the block's own load.
 
-The testbench checks the limit on the lens case with a fabric of fixed round
-trip and full bandwidth. At 64 entries it runs 330 fab cycles (413 ns), with no
-late band, and 450 fab cycles (563 ns), in which band 0 must be late. At 32
-entries it runs 150 and 205 fab cycles. The model finds the first late pixel at
-pixel 2685 of band 0 in both late runs. The points lie 12% under and 20% over
-the model's limit, which leaves room for a difference between the model and the
-RTL in the block's own cycles.
+The testbench checks the limit on the lens case at 64 entries with a fabric of
+fixed round trip and full bandwidth. The ``workload`` run uses 330 fab cycles
+(412 ns) and must see no late band, and the ``fabric_over`` run uses 450 fab
+cycles (562 ns), in which band 0 must be late. The two points lie 12% under and
+20% over the model's limit, which leaves room for a difference between the
+model and the RTL in the block's own cycles. Runs of ``workload`` with other
+values of ``+under_ns`` find the RTL's own limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Lens case, TAG_ENTRIES 64
+     - Round trip
+     - Result
+   * - model limit
+     - 471 ns, 376 fab cycles
+     - last round trip with no late pixel (model estimate)
+   * - ``workload``, normal mode
+     - 412 ns, 330 fab cycles
+     - band exact, LATE_COUNT 0
+   * - ``workload``, ``+under_ns=450``
+     - 450 ns, 360 fab cycles
+     - band exact
+   * - ``workload``, ``+under_ns=470``
+     - 470 ns, 376 fab cycles
+     - band 0 late, black from pixel 15,090 (line 6)
+   * - ``fabric_over``
+     - 562 ns, 450 fab cycles
+     - band 0 late, black from pixel 2516, band 1 exact
+
+The RTL therefore tolerates a round trip of at least 450 ns and less than
+470 ns, just under the model's 471 ns. The ``+under_ns`` runs at 450 and 470 ns used a fetch unit that
+differs from the one in the repository only in how the record write enable is
+written.
 
 Throughput
 ~~~~~~~~~~
@@ -451,10 +515,34 @@ back-pressure would otherwise hold the warp to the link's rate.
      - 45,806
      - 56,352
 
-These are model estimates of BAND_CYCLES for band 0. The sustained workload
-runs the lens case with a fabric round trip of 100 fab cycles. The longest
-round trip that keeps BAND_CYCLES within 36,000 is a second requirement on the
-fabric, tighter than the one for the deadline.
+These are model estimates of BAND_CYCLES for band 0. The ``workload`` run of
+the testbench measures the lens case on the RTL with CTRL.bp_off set and a
+fabric round trip of 125 ns (100 fab cycles) at full bandwidth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Lens case band 0, TAG_ENTRIES 64
+     - Model
+     - RTL
+     - Run
+   * - BAND_CYCLES
+     - 34,588
+     - 35,172
+     - ``workload``, CTRL.bp_off set, 125 ns
+   * - FETCH_BEATS
+     - 19,703
+     - 19,703
+     - ``workload``, equal to the tile reads that the fabric saw
+   * - LATENCY
+     - 15
+     - 15
+     - ``workload``, both modes
+
+The longest round trip that keeps BAND_CYCLES within 36,000 is a second
+requirement on the fabric, tighter than the one for the deadline. The model
+gives it below. The RTL has been measured only at 125 ns.
 
 .. list-table::
    :header-rows: 1
@@ -471,14 +559,26 @@ fabric, tighter than the one for the deadline.
 
 At 32 entries the lens case needs a round trip under 81 ns, because its corner
 spans touch two tile rows and more than one tile column, which cuts a lead
-that is already half as long. The requirements accept 32 to 64 entries on the
-ground that the pixel rate is unchanged, and that holds at 32 only for a
-fabric that answers within about 80 ns. The table size therefore stays at 64
-unless a trial synthesis shows that 64 entries cannot be built.
+that is already half as long.
 
 Among level meshes, scale 1 is the worst case. Every fourth line has
 v0 mod 4 = 3 along its whole length and needs 6 beats a span, 8.9 core cycles
 of AXI time, and lines 7 and 15 also hold half the lead.
+
+Table size
+~~~~~~~~~~
+
+TAG_ENTRIES may be set from 32 to 64 without a change at any port, and it
+moves the cell count more than any other parameter. The first synthesis of the
+whole block, flat in ASAP7 with the flow's synthesis step, gave 99,530 cells at
+64 entries, before any area reduction. Of the sizes allowed, 32 entries lies
+nearest the estimate of 48,000 cells, but it does not keep the tolerated round
+trip. At 32 entries the lens case needs a fabric round trip under 81 ns to keep
+BAND_CYCLES under 36,000. The model gives 46,003 cycles at 100 fab cycles, and
+the ``workload`` run of an RTL build at 32 entries measured 50,474 cycles at
+125 ns. TAG_ENTRIES is therefore 64. The cell count after the area reductions,
+which changed no port and no function, is given in the table of results in the
+README.
 
 Mesh path
 ~~~~~~~~~
@@ -572,12 +672,20 @@ Crossings
      - How
    * - fab
      - core
-     - pose samples, fill completions (slot, half, color), mesh beats
-     - ``wrp_async_fifo`` with Gray pointers
+     - fill completions (slot, half, color)
+     - ``wrp_async_fifo`` with Gray pointers, eight entries
    * - core
      - fab
-     - tile and mesh read requests
-     - ``wrp_async_fifo``
+     - tile read requests
+     - ``wrp_async_fifo``, eight entries
+   * - fab
+     - core
+     - pose samples, mesh beats
+     - one held slot each, with a toggle handshake
+   * - core
+     - fab
+     - mesh read requests
+     - one held slot, with a toggle handshake
    * - reg
      - core
      - configuration push
@@ -587,8 +695,10 @@ Crossings
      - status samples
      - request and acknowledge handshake with held data
 
-Every crossing path is bounded by a set_max_delay of at most one core_clk
-period. A foreign signal is first sampled only in ``wrp_sync``. Each async FIFO
+A pose sample is held in its slot from the cycle that ``pose_ready`` accepts
+it until the core has taken it, about 6 to 8 fab cycles, and ``pose_ready`` is
+low for that time. Every crossing path is bounded by a set_max_delay of at most
+one core_clk period. A foreign signal is first sampled only in ``wrp_sync``. Each async FIFO
 side holds its own side in reset while it does not see the other side alive,
 so a reset of one side alone flushes both. The cache is written on fab_clk and
 read on core_clk. A half is read only after its completion has crossed through
@@ -643,11 +753,13 @@ launched by the same edges.
 Floorplan
 ---------
 
-The core is 232 × 145 um (33,640 um²), width over height 1.6 with the long
-edge north. At 56% utilization, standard cells, taps and macros fill
-18,840 um². The macros take 9,854 um², which leaves about 8,980 um² for
-cells and taps, against 7,960 to 8,360 um² of cells estimated at 64 entries
-after repair. The floorplan script finds every macro and pin by query.
+The core is 251.424 × 157.14 um (39,509 um²), width over height 1.6 with the
+long edge north. It is sized from synthesis so that standard cells, taps and
+macros fill 56% of it after placement. The trial placement grew the cells by
+17% over synthesis (scan flops, buffers and taps), and setup repair adds about
+2%. The macros take 9,854 um². The flow settings hold the core size, which
+follows each new synthesis. The floorplan script finds every macro and pin by
+query.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +772,7 @@ after repair. The floorplan script finds every macro and pin by query.
    * - tile cache
      - 12
      - 8.36 × 33.6
-     - north row, directly below a fab_clk strip of 15 um along the north
+     - north row, directly below a fab_clk strip of 16.2 um along the north
        edge, in six mirrored pairs from west to east (R0 R1, R2 R3, G0 G1,
        G2 G3, B0 B1, B2 B3), so that each color's two pairs sit above that
        color's filter
@@ -683,19 +795,20 @@ after repair. The floorplan script finds every macro and pin by query.
 Within a pair the two pin edges face a shared channel of 15 um, so the
 channel's rows get taps and room for hold buffers. Pairs stand back to back.
 Any other channel between macros narrower than 14 um is blocked to placement.
-The six cache pairs take 6 × (2 × 8.36 + 15) = 190.3 um, which leaves 41.7 um
-for the west end (``wrp_regs``, ``wrp_pose``) and the east end
-(``wrp_link``). The cache row spans y = 96.4 to 130 um and the south macros
-reach y = 46.8 um, so the logic band between them, which holds the tag
-compare, the bank addresses, ``wrp_coord``, the crossbar and the filters, is
-49.6 um tall. The south row takes 2 × (2 × 16.72 + 15) + (2 × 33.25 + 15) =
-178.4 um with a 14 um gap between the groups.
+The six cache pairs take 6 × (2 × 8.36 + 15) = 190.3 um. The red group starts
+at the west edge, the blue group ends at the east edge, and the rest of the
+width forms two gaps of 30.6 um between the color groups. The cache row spans
+y = 107.3 to 140.9 um and the south macros reach y = 46.8 um, so the logic
+band between them, which holds the tag compare, the bank addresses,
+``wrp_coord``, the crossbar and the filters, is 60.5 um tall. The south row
+takes 2 × (2 × 16.72 + 15) + (2 × 33.25 + 15) = 178.4 um, and the width left
+before the FIFO is shared into three gaps of 21.6 um.
 
 .. code-block:: text
 
        north: axi_*, pose_*, fab_clk, fab_rst_n
       +----------------------------------------------------------------+
-      | wrp_fetch strip (fab_clk), 15 um                               |
+      | wrp_fetch strip (fab_clk), 16.2 um                             |
       | [R0|R1][R2|R3] [G0|G1][G2|G3] [B0|B1][B2|B3]       tile cache  |
       | wrp_sched tag compare and bank addresses under the cache       |
     W | wrp_regs  wrp_coord  wrp_xbar, filters R | G | B   wrp_link    | E
@@ -723,7 +836,7 @@ compare, the bank addresses, ``wrp_coord``, the crossbar and the filters, is
        ``core_clk``, ``core_rst_n``
      - 23
 
-The 445 north pins leave 0.52 um a pin along the 232 um edge, and go on the
+The 445 north pins leave 0.56 um a pin along the 251 um edge, and go on the
 vertical layers M5 and M7. The west and east pins go on M4 and M6. The lane
 pins sit together at the middle of the east edge, above the FIFO, with
 ``core_clk`` beside them. Signal routing uses M1 to M7, and M8 and M9 carry
@@ -790,12 +903,15 @@ reference model, on one CPU thread each.
     python3 model/wrp_model.py round-trip
     python3 model/wrp_model.py band-cycles --fab-cycles 100
     python3 model/wrp_model.py throughput
-    python3 model/wrp_model.py late --tags 64 330 450
-    python3 model/wrp_model.py late --tags 32 150 205
 
 The model's scheduler is transaction-level. It takes the block's own cycles
 as 6 core cycles from request to AR and 8 from R beat to completion, a miss
 penalty of 2 cycles, and 9 stages from the compare to the FIFO write, and it
-leaves out the 96 mesh beats a band. No RTL simulation, synthesis, placement
-or Murphi model was run for this document, so the cell area, the utilization
-and every timing figure other than the model's are plan figures.
+leaves out the 96 mesh beats a band.
+
+The RTL figures come from the testbench runs named beside them, which are
+described in the Helsingor-WRP testbench, and the first cell count from the
+flow's synthesis step. The fence's rules were checked by the runs given in
+Fence protocol models. No placement, routing or timing analysis was run for
+this document, so the utilization, the power and every timing figure other
+than the model's and the testbench's are plan figures.
