@@ -23,3 +23,11 @@ held slot. Unit synthesis then gave 6,340, 5,027 and 2,471 cells. TAG_ENTRIES
 was tried at 32 (see bench_01) and returned to 64.
 
 Not checked here: timing, which needs the placed design (place_01).
+
+synth_02, the same step on the landing's RTL (64 entries, the area versions of
+``wrp_coord``, ``wrp_fetch`` and ``wrp_pose``, the fetch records):
+
+.. code-block:: text
+
+   79105 2.06E+04 cells
+   Chip area for module '\wrp': 20560.151660

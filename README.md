@@ -21,8 +21,9 @@ The RTL of every unit, its bench, the fence's Murphi models, the
 specification and the flow through placement are in place. The design is not
 signed off. It has not been taken through clock-tree synthesis, routing or a
 whole sign-off run, no hand-off view has been built, and the RTL is not
-frozen. Every figure below comes from commit `HEAD` of this file's landing
-unless its run says otherwise.
+frozen. The figures come from the commit that last changed this table,
+except where the run column names older RTL; runs/README.rst has each run's
+record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,12 +34,12 @@ unless its run says otherwise.
 | Bench | every run passes | 12 of 12 | `make test` |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 16 of 20 | `make function` |
 | Fence models | no violation, under 5 minutes a run | 19 runs pass | `make model` |
-| Cells | about 48,000 (estimate) | {CELLS} synthesised, {LOGIC} without buffers, inverters and ties | synth of place_02 |
+| Cells | about 48,000 (estimate) | 79,105 synthesised, 64,941 without buffers, inverters and ties | synth_02 |
 | TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | see doc/spec.rst, Table size |
-| Utilization | 56% | {UTIL} | place_02 |
+| Utilization | 56% | 55% at the floorplan | place_02 |
 | Core outline | about 1.6:1, long edge north | 251.4 x 157.1 um (1.60) | place_02 |
-| SLVT share | at most 32% of cells | {SLVT} | synth of place_02 |
-| Setup at SS, func, placed | WNS no worse than -42 ps before the clock tree | {WNS} | place_02 |
+| SLVT share | at most 32% of cells | 15.4% after synthesis | synth_02 |
+| Setup at SS, func, placed | WNS no worse than -42 ps before the clock tree | -120.2 ps, TNS -13.1 ns | place_02 (RTL before the last fetch and band-start fixes) |
 | core_clk skew and insertion | 80 ps, 350 ps | not measured: no clock tree yet | |
 | Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | not measured: no clock tree yet | |
 | Static IR drop | 3% a rail | not measured | |
