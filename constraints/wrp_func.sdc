@@ -77,7 +77,9 @@ foreach lane {0 1 2} {
 }
 
 # Edge-aligned link: each data edge is checked against the lane clock edge that the same core_clk edge
-# launches, not the next one, so setup moves back one edge and hold follows it.
+# launches, not the next one, so setup moves back one edge and hold follows it. The bench's link
+# receiver samples every UI on the lane clock's own edges and checks each bit, which shows the
+# data and clock leave on the same edge.
 set_multicycle_path -setup -start 0 -to [get_ports {lnk_d0[*] lnk_d1[*] lnk_d2[*]}]
 set_multicycle_path -hold -start -1 -to [get_ports {lnk_d0[*] lnk_d1[*] lnk_d2[*]}]
 
@@ -87,8 +89,11 @@ set resets [get_ports {core_rst_n fab_rst_n reg_rst_n}]
 set_max_delay 841.7 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# The scan input is read only while scan_en is 1, which this mode holds at 0
-set_false_path -from [get_ports {scan_in[*]}]
+# Scan inputs, on the west edge, carry nothing in this mode; give them the register port's budget
+# so that every input has a delay
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$reg_ref -max 2500 $scan_inputs
+set_input_delay {*}$reg_ref -min 0 $scan_inputs
 
 # Crossings between core_clk and fab_clk pass Gray pointers and alive bits through synchronizers;
 # bound each to one core_clk period and skip hold, because the clocks are asynchronous.

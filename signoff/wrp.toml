@@ -32,3 +32,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Scan inputs carry nothing in func; the west edge's register-port budget holds them there
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]

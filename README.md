@@ -73,6 +73,5 @@ settings to the floorplan and scan rules. Build products go under `build/`.
 
 ## Open items
 
-The items that fail or are not yet run stand in `signoff/pending` and
-`tb/pending`. The main ones are the placed setup slack, the clock trees, the
+The items that fail or are not yet run stand in `signoff/pending`. The main ones are the placed setup slack, the clock trees, the
 route, the whole sign-off run and the hand-off views.
