@@ -7,7 +7,7 @@ THREADS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: help ci function early floorplan-check model signoff test place-global
+.PHONY: help ci function early floorplan-check model signoff test place-landing
 
 help:
 	@echo "make ci         landing checks: function, flow to placement, early sign-off, floorplan check"
@@ -23,20 +23,21 @@ test:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
 
-# Place globally, as far as the landing checks need
-GLOBAL_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+# Place without the setup repair, as far as the landing checks need; they judge constraints,
+# taps and the floorplan, not slack
+LANDING_PLACED = $(FLOW_RESULTS)/3_place.odb
 
-place-global:
-	$(FLOW_MAKE) synth
-	$(FLOW_MAKE) floorplan
-	$(FLOW_MAKE) $(GLOBAL_PLACED)
+place-landing:
+	WRP_SKIP_PLACE_REPAIR=1 $(FLOW_MAKE) synth
+	WRP_SKIP_PLACE_REPAIR=1 $(FLOW_MAKE) floorplan
+	WRP_SKIP_PLACE_REPAIR=1 $(FLOW_MAKE) place
 
-# Judge constraints and taps on the globally placed database
-early: place-global
-	signoff run $(CONFIG) --early $(GLOBAL_PLACED) -j $(THREADS) --out build/ci/early
+# Judge constraints and taps on the placed database
+early: place-landing
+	signoff run $(CONFIG) --early $(LANDING_PLACED) -j $(THREADS) --out build/ci/early
 
-floorplan-check: place-global
-	WRP_ODB=$(GLOBAL_PLACED) $(MAKE) --no-print-directory check-floorplan
+floorplan-check: place-landing
+	WRP_ODB=$(LANDING_PLACED) $(MAKE) --no-print-directory check-floorplan
 
 ci:
 	$(MAKE) --no-print-directory function

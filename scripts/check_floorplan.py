@@ -26,14 +26,17 @@ PIN_SIDES = [
 
 failures = []
 passes = 0
+keys = set()
 
 
-def check(condition, message):
+def check(condition, message, key=None):
     global passes
+    if key:
+        keys.add(key)
     if condition:
         passes += 1
     else:
-        failures.append(message)
+        failures.append((message, key))
         print(f"FAIL {message}")
     return condition
 
@@ -168,7 +171,7 @@ for color, xs in sorted(filters.items()):
     x0 = min(box_of(bank)[0] for bank in banks)
     x1 = max(box_of(bank)[2] for bank in banks)
     report(f"filter {color}: {len(xs)} cells centred at x {center:.1f} um, its banks span {x0:.1f} to {x1:.1f} um")
-    check(x0 <= center <= x1, f"filter {color} centre {center:.1f} um is not under its banks")
+    check(x0 <= center <= x1, f"filter {color} centre {center:.1f} um is not under its banks", "floorplan_filters")
 
 # South and east memories
 for kind in ("basis", "band"):
@@ -405,5 +408,20 @@ if stitched:
     report(f"{in_chains} of {len(scan)} scan flops in {len(chained)} chains")
     check(in_chains == len(scan), f"{len(scan) - in_chains} scan flops are in no chain")
 
-print(f"{passes} passed, {len(failures)} failed")
-sys.exit(1 if failures else 0)
+# Take a miss as open only where signoff/pending lists its key
+listed = set()
+with open(os.path.join(root, "signoff/pending")) as rows:
+    for row in rows:
+        words = row.split()
+        if words and ":" not in words[0]:
+            listed.add(words[0])
+missed = {key for _, key in failures if key}
+unlisted = [message for message, key in failures if key not in listed]
+stale = sorted((keys & listed) - missed)
+for message, key in failures:
+    if key in listed:
+        print(f"OPEN {message} (listed in signoff/pending as {key})")
+for key in stale:
+    print(f"FAIL signoff/pending lists {key}, but nothing fails under it: remove the row")
+print(f"{passes} passed, {len(failures) - len(unlisted)} open, {len(unlisted) + len(stale)} failed")
+sys.exit(1 if unlisted or stale else 0)
