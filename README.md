@@ -57,7 +57,8 @@ Verilator, and for `make model` the Debian package `rumur`.
     make ci          # the landing checks
 
 The test command is `make ci`. It runs the bench and the mutant check, the
-flow through placement, `signoff run --early` on the placed database and
+flow through detailed placement without the setup repair that `make place`
+adds, `signoff run --early` on the placed database and
 `scripts/check_floorplan.py`, which holds the placed design and the flow's
 settings to the floorplan and scan rules. Build products go under `build/`.
 
