@@ -23,9 +23,10 @@ export ADDITIONAL_LEFS = $(foreach m,$(WRP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(WRP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Corners: synthesis maps at SS, repair sees SS and FF; the macros have one typical view for both
+# Corners: synthesis to placement see SS alone, and Makefile.flow gives the tree and routing stages
+# CORNERS = slow fast. With both corners loaded, timing-driven global placement stops in the timer
+# (out-of-range delay index in its required-time pass). The macros have one typical view for both.
 export CORNER = WC
-export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 

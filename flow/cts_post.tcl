@@ -49,9 +49,10 @@ foreach entry $::sram_clocks {
     lappend candidates [list $distance [$clock getNet]]
   }
   set leaf ""
-  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 199] {
+  # The tree builder may split the root into a macro net and a register net named root_regs
+  foreach candidate [lsort -integer -index 0 $candidates] {
     set net [lindex $candidate 1]
-    if {[tree_root $net] eq $root} {
+    if {[tree_root $net] in [list $root ${root}_regs]} {
       set leaf $net
       break
     }
@@ -63,6 +64,11 @@ foreach entry $::sram_clocks {
   [$inst findITerm $pin] connect $leaf
 }
 utl::report "Clock tree: [llength $::sram_clocks] SRAM clock pins hung on the register tree"
+
+# Keep the link flops from repair again
+foreach name $::held_flops {
+  [$block findInst $name] setDoNotTouch 1
+}
 
 # Read the constraints again with the tree built, so port budgets count from the mean register arrival
 set ::clock_tree_built 1

@@ -18,5 +18,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::report "Clock tree: [llength $::sram_clocks] SRAM clock pins taken off the tree"
 
+# Free the link flops, which placement keeps from repair, so the tree builder can reach their clock pins;
+# the hold comes back after the tree
+set ::held_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend ::held_flops [$inst getName]
+  }
+}
+utl::report "Clock tree: [llength $::held_flops] link flops freed for the tree"
+
 # Estimate the tree's wires as M5, as the flow's other steps do
 set_wire_rc -clock -layer M5

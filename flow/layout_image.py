@@ -47,7 +47,10 @@ for match in re.finditer(r"-\s+\S+\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM|COVER)
     kind = "macro" if master.startswith("fake") else "tap" if master.startswith("TAPCELL") else "cell"
     frame.shapes(layers[kind]).insert(db.Box(x, y, x + round(width * units), y + round(height * units)))
     counts[kind] += 1
-for match in re.finditer(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pins):
+for pin in pins.split(";"):
+    match = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pin)
+    if not match or re.search(r"USE (POWER|GROUND)", pin):
+        continue
     x, y = int(match.group(1)), int(match.group(2))
     half = units
     frame.shapes(layers["pin"]).insert(db.Box(x - half, y - half, x + half, y + half))

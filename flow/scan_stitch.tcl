@@ -174,3 +174,18 @@ foreach port_entry $ports chain_entry $ordered {
   utl::report "Scan stitch: chain $index, $clock, [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 utl::report "Scan stitch: $scan_flops flops in [llength $chains] chains"
+
+# Buffer scan_mode at its pin, which port buffering skips because the functional mode holds it
+set mode_net [[$block findBTerm scan_mode] getNet]
+lassign [port_location scan_mode] port_x port_y
+set buffer [new_cell [$db findMaster BUFx4_ASAP7_75t_L] scan_mode_buffer [expr {$port_x + 4 * $dbu}] $port_y]
+set buffered [new_net scan_mode_buffered]
+foreach iterm [$mode_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+}
+[$buffer findITerm A] connect $mode_net
+[$buffer findITerm Y] connect $buffered
+utl::report "Scan stitch: scan_mode buffered to [llength [$buffered getITerms]] pins"
