@@ -57,9 +57,8 @@ module wrp_blend
     S_FETCH,
     S_FETCH_WAIT,
     S_BLEND,
-    S_BLEND_DRAIN,
     S_CORRECT,
-    S_CORRECT_DRAIN,
+    S_DRAIN,
     S_DONE
   } state_t;
 
@@ -199,6 +198,10 @@ module wrp_blend
   end
 
   // Sequencer
+  // The corrections of a vertex issue straight after its blends, and the next vertex's blends straight after
+  // them, with no drain between. This is safe because a value's last blend writes it 7 cycles after issue, at
+  // least 5 cycles before a correction reads it, and the band mesh word is written 3 cycles before the next
+  // vertex's first blended value lands.
   logic [6:0] beat_count;
   logic weight_done;
   logic blend_done;
@@ -254,28 +257,23 @@ module wrp_blend
         end
         S_BLEND: begin
           if (blend_done) begin
-            state <= S_BLEND_DRAIN;
-          end
-        end
-        S_BLEND_DRAIN: begin
-          if (!pipe_busy) begin
             state <= S_CORRECT;
           end
         end
         S_CORRECT: begin
           if (correct_done) begin
-            state <= S_CORRECT_DRAIN;
-          end
-        end
-        S_CORRECT_DRAIN: begin
-          if (!pipe_busy) begin
             vertex <= vertex + 5'd1;
             vertex_base <= vertex_base + 8'd6;
             if (vertex == 5'(VERTICES - 1)) begin
-              state <= S_DONE;
+              state <= S_DRAIN;
             end else begin
               state <= S_BLEND;
             end
+          end
+        end
+        S_DRAIN: begin
+          if (!pipe_busy) begin
+            state <= S_DONE;
           end
         end
         S_DONE: begin
@@ -328,6 +326,7 @@ module wrp_blend
   logic [5:0] weight_y [2];
   logic [7:0] index_product;
   logic [8:0] mesh_base_index;
+  logic [8:0] mesh_next_index;
 
   assign limit_x = (cfg.grid_nx >= 4'd2) ? cfg.grid_nx - 4'd2 : 4'd0;
   assign limit_y = (cfg.grid_ny >= 4'd2) ? cfg.grid_ny - 4'd2 : 4'd0;
@@ -349,29 +348,51 @@ module wrp_blend
     if (state == S_BASE) begin
       mesh_base_index <= {1'b0, index_product} + {5'd0, mesh_x};
     end
+    if (state == S_WEIGHT) begin
+      mesh_next_index <= mesh_base_index + {5'd0, cfg.grid_nx};
+    end
+  end
+
+  // Form the row address base of the band
+  logic [16:0] row_base_low;
+  logic [14:0] row_base_high;
+
+  always_ff @(posedge engine_clk) begin
+    if (state == S_SELECT) begin
+      row_base_low <= {1'b0, cfg.mesh_base[15:0]} + {9'd0, row_q};
+    end
+    if (state == S_INDEX) begin
+      row_base_high <= cfg.mesh_base[30:16] + {14'd0, row_base_low[16]};
+    end
   end
 
   // Engine pipeline valid bits
   logic a_valid;
   logic r_valid;
-  logic m_valid;
+  logic m1_valid;
+  logic m2_valid;
+  logic m3_valid;
   logic c_valid;
   logic f_valid;
 
-  assign pipe_busy = a_valid | r_valid | m_valid | c_valid | f_valid;
+  assign pipe_busy = a_valid | r_valid | m1_valid | m2_valid | m3_valid | c_valid | f_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       a_valid <= 1'b0;
       r_valid <= 1'b0;
-      m_valid <= 1'b0;
+      m1_valid <= 1'b0;
+      m2_valid <= 1'b0;
+      m3_valid <= 1'b0;
       c_valid <= 1'b0;
       f_valid <= 1'b0;
     end else begin
       a_valid <= issue_valid;
       r_valid <= a_valid;
-      m_valid <= r_valid;
-      c_valid <= m_valid;
+      m1_valid <= r_valid;
+      m2_valid <= m1_valid;
+      m3_valid <= m2_valid;
+      c_valid <= m3_valid;
       f_valid <= c_valid;
     end
   end
@@ -414,7 +435,7 @@ module wrp_blend
 
   // Stage R: operands
   tag_t r_tag;
-  tag_t m_tag;
+  tag_t m1_tag;
   logic signed [16:0] operand_a;
   logic signed [16:0] operand_b;
   logic [10:0] weight [4];
@@ -429,11 +450,11 @@ module wrp_blend
   assign r_value = r_word[16*r_tag.lane +: 16];
   assign r_partner = blended[r_tag.row][r_tag.value ^ 3'd1];
   assign r_center = r_tag.value[0] ? cfg.center_u : cfg.center_v;
-  assign r_mesh = mesh_base_index + {8'd0, r_tag.basis[0]} + (r_tag.basis[1] ? {5'd0, cfg.grid_nx} : 9'd0);
+  assign r_mesh = (r_tag.basis[1] ? mesh_next_index : mesh_base_index) + {8'd0, r_tag.basis[0]};
 
   always_ff @(posedge engine_clk) begin
     r_tag <= a_tag;
-    m_tag <= r_tag;
+    m1_tag <= r_tag;
   end
 
   always_ff @(posedge engine_clk) begin
@@ -457,63 +478,89 @@ module wrp_blend
     endcase
   end
 
-  // Stage M: multiply
-  tag_t c_tag;
-  logic signed [33:0] product;
+  // Stage M1: partial products of operand b in groups of five, four, four and four bits
+  tag_t m2_tag;
+  logic signed [21:0] partial [4];
 
   always_ff @(posedge engine_clk) begin
-    c_tag <= m_tag;
-    product <= operand_a * operand_b;
+    m2_tag <= m1_tag;
+    partial[0] <= operand_a * $signed({1'b0, operand_b[4:0]});
+    partial[1] <= 22'(operand_a * $signed({1'b0, operand_b[8:5]}));
+    partial[2] <= 22'(operand_a * $signed({1'b0, operand_b[12:9]}));
+    partial[3] <= 22'(operand_a * $signed(operand_b[16:13]));
   end
 
-  // Stage C: accumulate or add
-  tag_t f_tag;
-  logic [26:0] c_result;
-  logic [15:0] c_self;
-  logic [15:0] c_offset;
-  logic signed [17:0] c_rotation;
-  logic [12:0] sum_low;
-  logic [13:0] sum_high;
-  logic carry_in;
-  logic signed [19:0] correct_sum;
-  logic signed [19:0] correct_term;
+  // Stage M2: add the partial products in pairs
+  tag_t m3_tag;
+  logic signed [25:0] pair_low;
+  logic signed [24:0] pair_high;
 
-  assign c_self = blended[c_tag.row][c_tag.value];
-  assign c_offset = c_tag.value[0] ? off_v : off_u;
-  assign c_rotation = product[32:15];
-  assign carry_in = c_tag.basis != 2'd0 && c_result[12];
-  assign sum_low = (c_tag.basis == 2'd0 ? 13'd512 : {1'b0, c_result[11:0]}) + {1'b0, product[11:0]};
-  assign correct_term = c_tag.value[0] ? 20'(c_rotation) : -20'(c_rotation);
-  assign correct_sum = $signed({4'd0, c_self}) + 20'($signed(c_offset)) + correct_term;
-  assign sum_high = (c_tag.basis == 2'd0 ? 14'd0 : c_result[26:13]) + product[25:12] + {13'd0, carry_in};
+  always_ff @(posedge engine_clk) begin
+    m3_tag <= m2_tag;
+    pair_low <= 26'(partial[0]) + (26'(partial[1]) <<< 5);
+    pair_high <= 25'(partial[2]) + (25'(partial[3]) <<< 4);
+  end
+
+  // Stage M3: add the pairs, and offset the value that a correction updates
+  tag_t c_tag;
+  logic signed [32:0] product;
+  logic signed [17:0] c_base;
+  logic [15:0] m3_offset;
+
+  assign m3_offset = m3_tag.value[0] ? off_v : off_u;
+
+  always_ff @(posedge engine_clk) begin
+    c_tag <= m3_tag;
+    product <= 33'(pair_low) + (33'(pair_high) <<< 9);
+    c_base <= $signed({2'd0, blended[m3_tag.row][m3_tag.value]}) + 18'($signed(m3_offset));
+  end
+
+  // Stage C: accumulate, correct or form the address
+  // The accumulator keeps the carry out of its low part for the next cycle, so no carry chain runs its full width.
+  tag_t f_tag;
+  logic [28:0] c_result;
+  logic first;
+  logic [13:0] acc_low;
+  logic [14:0] acc_high;
+  logic negate;
+  logic signed [18:0] rotation;
+  logic signed [18:0] correct_sum;
+  logic [16:0] address_low;
+
+  assign first = c_tag.basis == 2'd0;
+  assign acc_low = (first ? 14'd512 : {1'b0, c_result[12:0]}) + {1'b0, product[12:0]};
+  assign acc_high = (first ? 15'd0 : c_result[28:14]) + product[27:13] + {14'd0, !first && c_result[13]};
+  assign negate = !c_tag.value[0];
+  assign rotation = 19'($signed(product[32:15])) ^ {19{negate}};
+  assign correct_sum = 19'(c_base) + rotation + {18'd0, negate};
+  assign address_low = {1'b0, row_base_low[15:0]} + {1'b0, product[15:0]} + {16'd0, c_tag.row};
 
   always_ff @(posedge engine_clk) begin
     f_tag <= c_tag;
     case (c_tag.op)
       OP_WEIGHT: begin
-        c_result <= {16'd0, product[10:0]};
+        c_result <= {18'd0, product[10:0]};
       end
       OP_ADDR: begin
-        c_result[26:18] <= product[24:16];
-        c_result[17:0] <= {2'd0, cfg.mesh_base[15:0]} + {2'd0, product[15:0]} + {10'd0, row_q} + {17'd0, c_tag.row};
+        c_result <= {3'd0, product[24:16], address_low};
       end
       OP_BLEND: begin
-        c_result <= {sum_high, sum_low};
+        c_result <= {acc_high, acc_low};
       end
       default: begin
-        c_result <= {{7{correct_sum[19]}}, correct_sum};
+        c_result <= {10'd0, correct_sum};
       end
     endcase
   end
 
   // Stage F: write the results
   // Corrected values overwrite the blended ones in place. This is safe because the correction of a value and of its
-  // partner issue in consecutive cycles, so both read their operands in R and C before either writes in F.
-  logic [13:0] fold_high;
+  // partner issue in consecutive cycles, so both read their operands in R and M3 before either writes in F.
+  logic [12:0] fold_high;
   logic [14:0] address_high;
 
-  assign fold_high = c_result[26:13] + {13'd0, c_result[12]};
-  assign address_high = cfg.mesh_base[30:16] + {6'd0, c_result[26:18]} + {13'd0, c_result[17:16]};
+  assign fold_high = c_result[26:14] + {12'd0, c_result[13]};
+  assign address_high = row_base_high + {6'd0, c_result[25:17]} + {14'd0, c_result[16]};
 
   always_ff @(posedge engine_clk) begin
     if (f_valid) begin
@@ -528,13 +575,13 @@ module wrp_blend
         end
         OP_BLEND: begin
           if (f_tag.basis == 2'd3) begin
-            blended[f_tag.row][f_tag.value] <= {fold_high, c_result[11:10]};
+            blended[f_tag.row][f_tag.value] <= {fold_high, c_result[12:10]};
           end
         end
         default: begin
-          if (c_result[19]) begin
+          if (c_result[18]) begin
             blended[f_tag.row][f_tag.value] <= 16'd0;
-          end else if (c_result[18:16] != 3'd0) begin
+          end else if (c_result[17:16] != 2'd0) begin
             blended[f_tag.row][f_tag.value] <= 16'hffff;
           end else begin
             blended[f_tag.row][f_tag.value] <= c_result[15:0];
@@ -622,16 +669,24 @@ module wrp_blend
     end
   end
 
-  // Band mesh write
+  // Band mesh write, the cycle after a vertex's last correction
+  logic vertex_written;
+
+  assign vertex_written = f_valid && f_tag.op == OP_CORRECT && f_tag.row && f_tag.value == 3'd5;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bm_we <= 1'b0;
       bm_addr <= '0;
       bm_half <= 1'b0;
     end else begin
-      bm_we <= state == S_CORRECT_DRAIN && !pipe_busy && !abort;
-      bm_addr <= {1'b0, vertex};
+      bm_we <= vertex_written && !abort;
       bm_half <= half_q;
+      if (start) begin
+        bm_addr <= '0;
+      end else if (bm_we) begin
+        bm_addr <= bm_addr + 6'd1;
+      end
     end
   end
 

@@ -35,9 +35,9 @@ module wrp_coord
   input  logic [1:0]   abandon_band
 );
 
-  localparam logic [9:0] CELL_RECIPROCAL = 10'd911;
-
-  logic [21:0] cell_product;
+  logic [14:0] width_7;
+  logic [15:0] width_15;
+  logic [22:0] cell_product;
   logic [5:0] cell_count;
   logic [5:0] last_cell;
 
@@ -60,10 +60,14 @@ module wrp_coord
   logic [ACC_W-1:0] result_step;
 
   // Derive the cell count from the line width
-  // Multiplying by 911/65536 divides exactly by 72 for every multiple of 72 up to 4032.
-  assign cell_product = h_active * CELL_RECIPROCAL;
+  // Multiplying by 911/65536 divides exactly by 72 for every multiple of 72 up to 4032. The product is
+  // formed as 7w*128 + 15w with a register between the adds, which costs nothing because the line width
+  // is static while the block runs.
+  assign cell_product = {width_7, 7'b0000000} + 23'(width_15);
 
   always_ff @(posedge clk) begin
+    width_7 <= 15'({h_active, 3'b000} - 15'(h_active));
+    width_15 <= {h_active, 4'b0000} - 16'(h_active);
     cell_count <= 6'(cell_product >> 16);
     last_cell <= cell_count - 6'd1;
   end

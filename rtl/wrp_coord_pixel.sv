@@ -41,6 +41,21 @@ module wrp_coord_pixel
     return abandon_valid && (band == abandon_band);
   endfunction
 
+  // Add the step in C1
+  // The add is split at bit 16 and the upper byte is computed for both carries, so C1 holds no
+  // 24-bit ripple and the pixel path keeps its cycle count.
+  function automatic logic [ACC_W-1:0] accumulate(input logic [ACC_W-1:0] value,
+                                                  input logic [ACC_W-1:0] step);
+    logic [16:0] low;
+    logic [7:0] high0;
+    logic [7:0] high1;
+
+    low = {1'b0, value[15:0]} + {1'b0, step[15:0]};
+    high0 = value[23:16] + step[23:16];
+    high1 = value[23:16] + step[23:16] + 8'd1;
+    return {low[16] ? high1 : high0, low[15:0]};
+  endfunction
+
   logic restart;
   logic running;
   logic band_half;
@@ -284,7 +299,7 @@ module wrp_coord_pixel
       if (c0_first_in_cell) begin
         acc[j] <= {next_base[j], 3'b000};
       end else begin
-        acc[j] <= acc[j] + step[j];
+        acc[j] <= accumulate(acc[j], step[j]);
       end
     end
   end

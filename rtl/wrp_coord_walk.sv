@@ -49,6 +49,33 @@ module wrp_coord_walk
     logic [ACC_W-1:0] step;
   } axis_t;
 
+  // Step the first pixel eight pixels on
+  // The add is split at bit 16 and the upper byte is computed for both carries, to keep the ring loop short.
+  function automatic logic [ACC_W-1:0] advance(input axis_t axis);
+    logic [ACC_W-1:0] eight;
+    logic [16:0] low;
+    logic [7:0] high0;
+    logic [7:0] high1;
+
+    eight = axis.step << 3;
+    low = {1'b0, axis.first[15:0]} + {1'b0, eight[15:0]};
+    high0 = axis.first[23:16] + eight[23:16];
+    high1 = axis.first[23:16] + eight[23:16] + 8'd1;
+    return {low[16] ? high1 : high0, low[15:0]};
+  endfunction
+
+  // Step back one pixel from the first pixel of the next span, split at bit 12 for the clamp behind it
+  function automatic logic [ACC_W-1:0] step_back(input axis_t axis);
+    logic [12:0] low;
+    logic [11:0] high0;
+    logic [11:0] high1;
+
+    low = {1'b0, axis.first[11:0]} - {1'b0, axis.step[11:0]};
+    high0 = axis.first[23:12] - axis.step[23:12];
+    high1 = axis.first[23:12] - axis.step[23:12] - 12'd1;
+    return {low[12] ? high1 : high0, low[11:0]};
+  endfunction
+
   logic restart;
   logic running;
   logic band_half;
@@ -242,7 +269,7 @@ module wrp_coord_walk
     if (load_u) begin
       ring_u[COLORS-1] <= setup_axis;
     end else begin
-      ring_u[COLORS-1].first <= ring_u[0].first + {ring_u[0].step[ACC_W-4:0], 3'b000};
+      ring_u[COLORS-1].first <= advance(ring_u[0]);
       ring_u[COLORS-1].step <= ring_u[0].step;
     end
   end
@@ -254,7 +281,7 @@ module wrp_coord_walk
     if (load_v) begin
       ring_v[COLORS-1] <= setup_axis;
     end else begin
-      ring_v[COLORS-1].first <= ring_v[0].first + {ring_v[0].step[ACC_W-4:0], 3'b000};
+      ring_v[COLORS-1].first <= advance(ring_v[0]);
       ring_v[COLORS-1].step <= ring_v[0].step;
     end
   end
@@ -278,8 +305,8 @@ module wrp_coord_walk
   end
 
   // Step back to the span's last pixel, clamp and order the span ends
-  assign u_last = clamp(ring_u[COLORS-1].first - ring_u[COLORS-1].step);
-  assign v_last = clamp(ring_v[COLORS-1].first - ring_v[COLORS-1].step);
+  assign u_last = clamp(step_back(ring_u[COLORS-1]));
+  assign v_last = clamp(step_back(ring_v[COLORS-1]));
 
   always_comb begin
     if (ring_u[COLORS-1].step[ACC_W-1]) begin

@@ -23,16 +23,26 @@ module wrp_filter
     return abandon_valid && (band == abandon_band);
   endfunction
 
+  // Form near * (64 - frac) + far * frac as one sum of seven shifted rows, so no subtraction sits ahead of
+  // the products. Row j holds far where frac[j] is set and near elsewhere, and the extra row of near makes
+  // up the weight of 64.
+  function automatic logic [19:0] lerp(input logic [13:0] near, input logic [13:0] far,
+                                       input logic [FRAC_W-1:0] frac);
+    logic [19:0] sum;
+    sum = 20'(near);
+    for (int j = 0; j < FRAC_W; j++) begin
+      sum = sum + (20'(frac[j] ? far : near) << j);
+    end
+    return sum;
+  endfunction
+
   logic stage_clk;
-  logic [6:0] weight_u0;
-  logic [6:0] weight_u1;
 
   logic pair_valid;
   pixel_meta_t pair_meta;
   logic [13:0] pair_top;
   logic [13:0] pair_bottom;
-  logic [6:0] weight_v0;
-  logic [6:0] weight_v1;
+  logic [FRAC_W-1:0] pair_frac_v;
 
   logic blend_valid;
   pixel_meta_t blend_meta;
@@ -63,21 +73,17 @@ module wrp_filter
   end
 
   // C9: horizontal pairs
-  assign weight_u1 = {1'b0, in_texels.frac_u};
-  assign weight_u0 = 7'd64 - weight_u1;
-
   always_ff @(posedge stage_clk) begin
     pair_meta <= in_meta;
-    pair_top <= in_texels.texel[0] * weight_u0 + in_texels.texel[1] * weight_u1;
-    pair_bottom <= in_texels.texel[2] * weight_u0 + in_texels.texel[3] * weight_u1;
-    weight_v1 <= {1'b0, in_texels.frac_v};
-    weight_v0 <= 7'd64 - {1'b0, in_texels.frac_v};
+    pair_top <= 14'(lerp(14'(in_texels.texel[0]), 14'(in_texels.texel[1]), in_texels.frac_u));
+    pair_bottom <= 14'(lerp(14'(in_texels.texel[2]), 14'(in_texels.texel[3]), in_texels.frac_u));
+    pair_frac_v <= in_texels.frac_v;
   end
 
   // C10: vertical blend
   always_ff @(posedge stage_clk) begin
     blend_meta <= pair_meta;
-    blend_sum <= pair_top * weight_v0 + pair_bottom * weight_v1;
+    blend_sum <= lerp(pair_top, pair_bottom, pair_frac_v);
   end
 
   // C11: round to ten bits

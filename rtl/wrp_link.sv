@@ -134,24 +134,34 @@ module wrp_link (
     end
   end
 
-  // Build the three lane words
+  // Hold the pixel as read, with its sync bits and whether it was sent
+  logic [29:0] pixel_color;
+  logic [2:0] pixel_sync;
+  logic pixel_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      pixel_color <= '0;
+      pixel_sync <= '0;
+      pixel_sent <= 1'b0;
+    end else if (tick) begin
+      pixel_color <= word_pixel;
+      pixel_sync <= {active, vsync, hsync};
+      pixel_sent <= consume;
+    end
+  end
+
+  // Build the lane words from the held pixel, so the late consume decision drives one flop instead of every
+  // color bit and the parity trees
   logic [29:0] color;
-  logic [2:0] sync;
   logic [2:0][11:0] pixel_words;
   logic [2:0][11:0] lane_word;
   logic phase;
 
-  assign color = consume ? word_pixel : 30'd0;
-  assign sync = {active, vsync, hsync};
+  assign color = pixel_sent ? pixel_color : 30'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
-      pixel_words <= '0;
-    end else if (tick) begin
-      for (int l = 0; l < 3; l++) begin
-        pixel_words[l] <= {^{sync[l], color[10*l +: 10]}, sync[l], color[10*l +: 10]};
-      end
-    end
+  for (genvar l = 0; l < 3; l++) begin : g_lane_word
+    assign pixel_words[l] = {^{pixel_sync[l], color[10*l +: 10]}, pixel_sync[l], color[10*l +: 10]};
   end
 
   // Hand the words to the launch flops once per lane-clock period

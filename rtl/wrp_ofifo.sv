@@ -112,9 +112,13 @@ module wrp_ofifo
   logic write_mem;
   logic fetch;
   logic pop;
+  logic stored_any;
   logic [8:0] used;
-  logic [8:0] used_next;
-  logic [8:0] stored;
+  logic [8:0] used_up;
+  logic [8:0] used_down;
+  logic full_after_write;
+  logic full_after_hold;
+  logic full_after_pop;
   logic [7:0] write_ptr;
   logic [7:0] read_ptr;
   logic head_bank;
@@ -122,22 +126,37 @@ module wrp_ofifo
   assign write = word_valid && back_en && !kill_word;
   assign write_mem = write && used != 9'(WORDS);
   assign pop = rd_valid && rd_pop;
-  assign fetch = stored != 9'd0 && (!rd_valid || rd_pop);
-  assign used_next = used + {8'd0, write_mem} - {8'd0, pop};
+
+  // Find the words left in the macros, which are the occupancy less the head word while it is shown
+  assign stored_any = used != {8'd0, rd_valid};
+  assign fetch = stored_any && (!rd_valid || rd_pop);
+
+  // Prepare every next count and flag from registered state, because the pop arrives late from the link
+  assign used_up = used + 9'd1;
+  assign used_down = used - 9'd1;
+  assign full_after_write = used >= 9'(THRESHOLD - 1);
+  assign full_after_hold = used >= 9'(THRESHOLD);
+  assign full_after_pop = used >= 9'(THRESHOLD + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
-      stored <= '0;
       write_ptr <= '0;
       read_ptr <= '0;
       rd_valid <= 1'b0;
       head_bank <= 1'b0;
       almost_full <= 1'b0;
     end else begin
-      used <= used_next;
-      stored <= stored + {8'd0, write_mem} - {8'd0, fetch};
-      almost_full <= !bp_off && used_next >= 9'(THRESHOLD);
+      if (write_mem && !pop) begin
+        used <= used_up;
+      end else if (pop && !write_mem) begin
+        used <= used_down;
+      end
+      if (pop) begin
+        almost_full <= !bp_off && (write_mem ? full_after_hold : full_after_pop);
+      end else begin
+        almost_full <= !bp_off && (write_mem ? full_after_write : full_after_hold);
+      end
       if (write_mem) begin
         write_ptr <= write_ptr + 8'd1;
       end

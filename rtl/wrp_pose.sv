@@ -28,11 +28,14 @@ module wrp_pose (
   localparam logic [19:0] AGE_MAX = 20'hFFFFF;
 
   // Steps of one extrapolation
-  localparam logic [3:0] STEP_IDLE = 4'd0;
-  localparam logic [3:0] STEP_AGE = 4'd2;
-  localparam logic [3:0] STEP_RATE_FIRST = 4'd4;
-  localparam logic [3:0] STEP_APPLY_FIRST = 4'd6;
-  localparam logic [3:0] STEP_DONE = 4'd11;
+  localparam logic [4:0] STEP_IDLE = 5'd0;
+  localparam logic [4:0] STEP_TICK_HIGH = 5'd1;
+  localparam logic [4:0] STEP_AGE_LOW = 5'd4;
+  localparam logic [4:0] STEP_AGE_HIGH = 5'd5;
+  localparam logic [4:0] STEP_RATE_FIRST = 5'd6;
+  localparam logic [4:0] STEP_SUM_FIRST = 5'd10;
+  localparam logic [4:0] STEP_WRITE_FIRST = 5'd11;
+  localparam logic [4:0] STEP_DONE = 5'd16;
 
   // Sample crossing
   logic         fab_live;
@@ -57,26 +60,39 @@ module wrp_pose (
 
   // Step sequence
   logic         busy;
-  logic [3:0]   step;
-  logic [19:0]  dt;
-  logic         dt_over;
+  logic [4:0]   step;
 
+  // Multiplier
   logic signed [12:0] mul_a;
   logic [19:0]        mul_b;
+  logic signed [17:0] partial [4];
+  logic signed [22:0] pair_low;
+  logic signed [22:0] pair_high;
   logic signed [32:0] product;
-  logic signed [14:0] delta;
   logic [2:0]         rate_index;
-  logic [2:0]         apply_index;
   logic signed [12:0] rate;
 
-  logic [20:0]        wait_sum;
-  logic [24:0]        low_sum;
-  logic [20:0]        high_sum;
+  // Time to emission
+  logic [10:0]        dt_low;
+  logic [9:0]         dt_high;
+  logic               dt_over;
+  logic [19:0]        addend_a;
+  logic [19:0]        addend_b;
+  logic               carry_in;
+  logic               add_over;
+  logic [10:0]        low_next;
+  logic [10:0]        high_next;
+  logic [10:0]        fold;
+
+  // Results
+  logic [2:0]         sum_index;
+  logic [2:0]         write_index;
+  logic signed [15:0] field;
+  logic signed [14:0] delta;
   logic signed [16:0] value_sum;
-  logic signed [15:0] pupil_sum;
   logic [15:0]        value_sat;
   logic [7:0]         pupil_clamped;
-  logic               apply_on;
+  logic               write_on;
   logic [4:0]         field_clk;
 
   // Mark each side alive one cycle after its reset
@@ -187,18 +203,18 @@ module wrp_pose (
       step <= STEP_IDLE;
     end else if (ex_req) begin
       busy <= 1'b1;
-      step <= 4'd1;
+      step <= 5'd1;
     end else if (step == STEP_DONE) begin
       busy <= 1'b0;
       step <= STEP_IDLE;
     end else if (busy) begin
-      step <= step + 4'd1;
+      step <= step + 5'd1;
     end
   end
 
   // Pick the multiplier operands: age times the low and the high byte of tick first,
-  // then each rate times dt. Outside those steps the operands load freely, as no
-  // step reads their product.
+  // then each rate times dt. Outside those steps mul_a loads a rate freely, as no
+  // step reads its product.
   assign rate_index = 3'(step - STEP_RATE_FIRST);
 
   always_comb begin
@@ -214,87 +230,120 @@ module wrp_pose (
   always_ff @(posedge core_clk) begin
     if (ex_req) begin
       mul_a <= signed'({5'd0, cfg_tick[7:0]});
-      mul_b <= {4'd0, sample[15:0]};
-    end else if (step == 4'd1) begin
+    end else if (step == STEP_TICK_HIGH) begin
       mul_a <= signed'({5'd0, cfg_tick[15:8]});
     end else begin
       mul_a <= rate;
-      mul_b <= dt;
     end
   end
-
-  // Shared multiplier, one stage; every product fits in 33 bits
-  always_ff @(posedge core_clk) begin
-    product <= 33'(mul_a * signed'({1'b0, mul_b}));
-  end
-
-  // Build the time to emission in dt: the age in core cycles plus ex_dt at the
-  // request, then the low-byte and the high-byte product, saturated at 2^20-1
-  assign wait_sum = {1'b0, since} + {1'b0, ex_dt};
-  assign low_sum = product[24:0] + 25'(dt);
-  assign high_sum = {1'b0, dt} + {1'b0, product[11:0], 8'd0};
 
   always_ff @(posedge core_clk) begin
     if (ex_req) begin
-      dt <= wait_sum[19:0];
-      dt_over <= wait_sum[20];
-    end else if (step == STEP_AGE) begin
-      dt <= low_sum[19:0];
-      dt_over <= dt_over || low_sum[24:20] != 5'd0;
-    end else if (step == STEP_AGE + 4'd1) begin
-      dt <= (dt_over || product[32:12] != '0 || high_sum[20]) ? AGE_MAX : high_sum[19:0];
+      mul_b <= {4'd0, sample[15:0]};
+    end else if (step == STEP_RATE_FIRST) begin
+      mul_b <= (dt_over || fold[10]) ? AGE_MAX : {fold[9:0], dt_low[9:0]};
     end
   end
 
-  // Add each rate term to its value
+  // Multiply in three stages: partial products of b in four groups of five bits,
+  // then their sums in pairs, then the sum of the pairs. Every product fits in 33 bits.
+  always_ff @(posedge core_clk) begin
+    for (int group = 0; group < 4; group++) begin
+      partial[group] <= mul_a * signed'({1'b0, mul_b[5*group +: 5]});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pair_low <= 23'(partial[0]) + (23'(partial[1]) <<< 5);
+    pair_high <= 23'(partial[2]) + (23'(partial[3]) <<< 5);
+  end
+
+  always_ff @(posedge core_clk) begin
+    product <= 33'(pair_low) + (33'(pair_high) <<< 10);
+  end
+
+  // Build the time to emission: the age at the request plus the time ahead, then
+  // the low-byte and the high-byte product, saturated at 2^20-1. The low half keeps
+  // its carry for the next step, and the load of dt into the multiplier folds it in.
+  always_comb begin
+    addend_a = {dt_high, dt_low[9:0]};
+    carry_in = dt_low[10];
+    add_over = 1'b0;
+    if (ex_req) begin
+      addend_a = since;
+      addend_b = ex_dt;
+      carry_in = 1'b0;
+    end else if (step == STEP_AGE_LOW) begin
+      addend_b = product[19:0];
+      add_over = product[23:20] != 4'd0;
+    end else begin
+      addend_b = {product[11:0], 8'd0};
+      add_over = product[23:12] != 12'd0;
+    end
+  end
+
+  assign low_next = {1'b0, addend_a[9:0]} + {1'b0, addend_b[9:0]};
+  assign high_next = {1'b0, addend_a[19:10]} + {1'b0, addend_b[19:10]} + {10'd0, carry_in};
+  assign fold = {1'b0, dt_high} + {10'd0, dt_low[10]};
+
+  always_ff @(posedge core_clk) begin
+    if (ex_req) begin
+      dt_low <= low_next;
+      dt_high <= high_next[9:0];
+      dt_over <= high_next[10];
+    end else if (step == STEP_AGE_LOW || step == STEP_AGE_HIGH) begin
+      dt_low <= low_next;
+      dt_high <= high_next[9:0];
+      dt_over <= dt_over || high_next[10] || add_over;
+    end
+  end
+
+  // Add each rate term to its value, one field a step
+  assign sum_index = 3'(step - STEP_SUM_FIRST);
   assign delta = product[32:18];
-  assign apply_index = 3'(step - STEP_APPLY_FIRST);
 
   always_comb begin
-    case (apply_index)
-      3'd0: value_sum = 17'(signed'(sample[31:16])) + 17'(delta);
-      3'd1: value_sum = 17'(signed'(sample[47:32])) + 17'(delta);
-      default: value_sum = 17'(signed'(sample[63:48])) + 17'(delta);
+    case (sum_index)
+      3'd0: field = signed'(sample[31:16]);
+      3'd1: field = signed'(sample[47:32]);
+      3'd2: field = signed'(sample[63:48]);
+      3'd3: field = signed'({8'd0, sample[107:100]});
+      default: field = signed'({8'd0, sample[115:108]});
     endcase
   end
 
-  always_comb begin
-    if (apply_index == 3'd3) begin
-      pupil_sum = signed'({8'd0, sample[107:100]}) + 16'(delta);
-    end else begin
-      pupil_sum = signed'({8'd0, sample[115:108]}) + 16'(delta);
-    end
+  always_ff @(posedge core_clk) begin
+    value_sum <= 17'(field) + 17'(delta);
   end
 
   always_comb begin
-    if (value_sum > 17'sd32767) begin
-      value_sat = 16'h7FFF;
-    end else if (value_sum < -17'sd32768) begin
-      value_sat = 16'h8000;
+    if (value_sum[16] != value_sum[15]) begin
+      value_sat = value_sum[16] ? 16'h8000 : 16'h7FFF;
     end else begin
       value_sat = value_sum[15:0];
     end
   end
 
   always_comb begin
-    if (pupil_sum < 16'sd0) begin
+    if (value_sum[16]) begin
       pupil_clamped = 8'd0;
-    end else if (pupil_sum > 16'sd255) begin
+    end else if (value_sum[15:8] != 8'd0) begin
       pupil_clamped = 8'd255;
     end else begin
-      pupil_clamped = pupil_sum[7:0];
+      pupil_clamped = value_sum[7:0];
     end
   end
 
   // Write each result field on its own gated clock
-  assign apply_on = busy && step >= STEP_APPLY_FIRST && !ex_req;
+  assign write_index = 3'(step - STEP_WRITE_FIRST);
+  assign write_on = busy && step >= STEP_WRITE_FIRST && !ex_req;
 
-  for (genvar field = 0; field < 5; field++) begin : g_field
+  for (genvar index = 0; index < 5; index++) begin : g_field
     wrp_clock_gate u_field_gate (
       .clk     (core_clk),
-      .en      ((apply_on && apply_index == 3'(field)) || !core_rst_n),
+      .en      ((write_on && write_index == 3'(index)) || !core_rst_n),
       .test_en (scan_en),
-      .gclk    (field_clk[field])
+      .gclk    (field_clk[index])
     );
   end
 
@@ -322,7 +371,7 @@ module wrp_pose (
     if (!core_rst_n) begin
       ex_valid <= 1'b0;
     end else begin
-      ex_valid <= busy && step == STEP_DONE - 4'd1 && !ex_req;
+      ex_valid <= busy && step == STEP_DONE - 5'd1 && !ex_req;
     end
   end
 

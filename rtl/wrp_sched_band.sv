@@ -108,7 +108,14 @@ module wrp_sched_band
   logic                    blend_wait_q;
   logic [7:0]              blend_wait_row_q;
   logic                    blend_wait_half_q;
-  logic [19:0]             emit_q;
+  logic [9:0]              emit_low_q;
+  logic [9:0]              emit_high_q;
+  logic                    emit_low_zero_q;
+  logic                    emit_high_zero_q;
+  logic [19:0]             emit_load;
+  logic [19:0]             emit_down;
+  logic                    emit_low_zero_down;
+  logic                    emit_high_zero_down;
   logic                    blend_issue;
 
   // Run state
@@ -362,31 +369,58 @@ module wrp_sched_band
   assign blend_issue = running & blend_wait_q & ~hold[blend_wait_half_q] & ~hold_q[blend_wait_half_q]
                      & ~release_wait_q[blend_wait_half_q] & ~warp_start;
 
+  // Count the emission distance down in two halves, with the zero test of each half registered, so
+  // no borrow runs across all 20 bits
+  assign emit_load = (state_q == START) ? first_emit : warp_emit;
+
+  always_comb begin
+    if (emit_low_zero_q && emit_high_zero_q) begin
+      emit_down = '0;
+      emit_low_zero_down = 1'b1;
+      emit_high_zero_down = 1'b1;
+    end else if (!emit_low_zero_q) begin
+      emit_down = {emit_high_q, emit_low_q - 1'b1};
+      emit_low_zero_down = emit_low_q == 10'd1;
+      emit_high_zero_down = emit_high_zero_q;
+    end else begin
+      emit_down = {emit_high_q - 1'b1, 10'h3ff};
+      emit_low_zero_down = 1'b0;
+      emit_high_zero_down = emit_high_q == 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blend_wait_q <= 1'b0;
       blend_wait_row_q <= '0;
       blend_wait_half_q <= 1'b0;
-      emit_q <= '0;
-    end else if (state_q == START) begin
+      emit_low_q <= '0;
+      emit_high_q <= '0;
+      emit_low_zero_q <= 1'b1;
+      emit_high_zero_q <= 1'b1;
+    end else if (state_q == START || (running && warp_start)) begin
       blend_wait_q <= 1'b1;
-      blend_wait_row_q <= '0;
-      blend_wait_half_q <= 1'b0;
-      emit_q <= first_emit;
+      if (state_q == START) begin
+        blend_wait_row_q <= '0;
+        blend_wait_half_q <= 1'b0;
+      end else begin
+        blend_wait_row_q <= warp_last ? 8'd0 : warp_row + 1'b1;
+        blend_wait_half_q <= ~warp_tag_q[0];
+      end
+      emit_low_q <= emit_load[9:0];
+      emit_high_q <= emit_load[19:10];
+      emit_low_zero_q <= emit_load[9:0] == '0;
+      emit_high_zero_q <= emit_load[19:10] == '0;
     end else if (!running) begin
       blend_wait_q <= 1'b0;
-    end else if (warp_start) begin
-      blend_wait_q <= 1'b1;
-      blend_wait_row_q <= warp_last ? 8'd0 : warp_row + 1'b1;
-      blend_wait_half_q <= ~warp_tag_q[0];
-      emit_q <= warp_emit;
     end else begin
       if (blend_issue) begin
         blend_wait_q <= 1'b0;
       end
-      if (emit_q != '0) begin
-        emit_q <= emit_q - 1'b1;
-      end
+      emit_low_q <= emit_down[9:0];
+      emit_high_q <= emit_down[19:10];
+      emit_low_zero_q <= emit_low_zero_down;
+      emit_high_zero_q <= emit_high_zero_down;
     end
   end
 
@@ -401,7 +435,7 @@ module wrp_sched_band
       if (blend_issue) begin
         blend_row <= blend_wait_row_q;
         blend_half <= blend_wait_half_q;
-        blend_dt <= (emit_q == '0) ? '0 : emit_q - 1'b1;
+        blend_dt <= emit_down;
       end
     end
   end

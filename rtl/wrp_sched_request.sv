@@ -44,6 +44,7 @@ module wrp_sched_request
   logic                       flush;
   logic [31:0]                eye_base_q;
   logic [9:0]                 eye_pitch_q;
+  logic [11:0]                pitch_triple_q;
 
   // Stage A: record
   logic                       a_valid_q;
@@ -54,15 +55,20 @@ module wrp_sched_request
   logic [1:0]                 a_band_q;
   logic                       a_clk;
 
-  // Stage B: row offset
+  // Stage B: tile index in carry-save form
   logic                       b_valid_q;
   logic [SLOT_W-1:0]          b_slot_q;
-  logic [TILE_W-1:0]          b_tile_x_q;
   logic [5:0]                 b_mask_q;
-  logic [18:0]                b_product_q;
+  logic [INDEX_W-1:0]         b_sum_q;
+  logic [INDEX_W-1:0]         b_carry_q;
   logic                       b_clk;
+  logic [5:0][INDEX_W-1:0]    row;
+  logic [1:0][INDEX_W-1:0]    level_a;
+  logic [1:0][INDEX_W-1:0]    level_b;
+  logic [1:0][INDEX_W-1:0]    level_c;
+  logic [1:0][INDEX_W-1:0]    level_d;
 
-  // Stage C: tile index and the low half of the record address
+  // Stage C: tile index
   logic                       c_valid_q;
   logic [SLOT_W-1:0]          c_slot_q;
   logic [5:0]                 c_mask_q;
@@ -99,9 +105,15 @@ module wrp_sched_request
 
   logic                       fab_alive_q;
   logic [3:0][8:0]            outstanding_q;
+  logic [3:0]                 busy_q;
   logic [1:0]                 oldest_q;
   logic [1:0]                 oldest;
   logic [2:0]                 push_beats;
+  logic                       count_valid_q;
+  logic [1:0]                 count_band_q;
+  logic [2:0]                 count_beats_q;
+  logic [3:0]                 count_add;
+  logic [3:0]                 count_sub;
 
   assign flush = clear | ~fab_alive;
 
@@ -113,6 +125,15 @@ module wrp_sched_request
     end else if (config_open) begin
       eye_base_q <= eye_base;
       eye_pitch_q <= eye_pitch;
+    end
+  end
+
+  // Triple the pitch for the radix-4 rows; the pitch settles while the configuration is open
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pitch_triple_q <= '0;
+    end else begin
+      pitch_triple_q <= {1'b0, eye_pitch_q, 1'b0} + {2'b0, eye_pitch_q};
     end
   end
 
@@ -144,7 +165,38 @@ module wrp_sched_request
     a_band_q <= push_band;
   end
 
-  // Multiply the tile row by the pitch
+  // Multiply the tile row by the pitch two bits at a time and add the column, leaving a sum and a carry
+  function automatic logic [INDEX_W-1:0] multiple(input logic [1:0] digit);
+    case (digit)
+      2'd0: return '0;
+      2'd1: return INDEX_W'(eye_pitch_q);
+      2'd2: return INDEX_W'({eye_pitch_q, 1'b0});
+      default: return INDEX_W'(pitch_triple_q);
+    endcase
+  endfunction
+
+  function automatic logic [1:0][INDEX_W-1:0] compress(input logic [INDEX_W-1:0] first,
+                                                       input logic [INDEX_W-1:0] second,
+                                                       input logic [INDEX_W-1:0] third);
+    logic [1:0][INDEX_W-1:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
+  always_comb begin
+    row[0] = multiple(a_tile_y_q[1:0]);
+    row[1] = multiple(a_tile_y_q[3:2]) << 2;
+    row[2] = multiple(a_tile_y_q[5:4]) << 4;
+    row[3] = multiple(a_tile_y_q[7:6]) << 6;
+    row[4] = multiple({1'b0, a_tile_y_q[8]}) << 8;
+    row[5] = INDEX_W'(a_tile_x_q);
+    level_a = compress(row[0], row[1], row[2]);
+    level_b = compress(row[3], row[4], row[5]);
+    level_c = compress(level_a[0], level_a[1], level_b[0]);
+    level_d = compress(level_c[0], level_c[1], level_b[1]);
+  end
+
   wrp_clock_gate u_b_gate (
     .clk     (clk),
     .en      (a_valid_q),
@@ -154,12 +206,12 @@ module wrp_sched_request
 
   always_ff @(posedge b_clk) begin
     b_slot_q <= a_slot_q;
-    b_tile_x_q <= a_tile_x_q;
     b_mask_q <= a_mask_q;
-    b_product_q <= a_tile_y_q * eye_pitch_q;
+    b_sum_q <= level_d[0];
+    b_carry_q <= level_d[1];
   end
 
-  // Add the column to the row offset
+  // Add the sum and the carry
   wrp_clock_gate u_c_gate (
     .clk     (clk),
     .en      (b_valid_q),
@@ -170,7 +222,7 @@ module wrp_sched_request
   always_ff @(posedge c_clk) begin
     c_slot_q <= b_slot_q;
     c_mask_q <= b_mask_q;
-    c_index_q <= INDEX_W'(b_product_q) + INDEX_W'(b_tile_x_q);
+    c_index_q <= b_sum_q + b_carry_q;
   end
 
   // Queue the record with the low half of its address added
@@ -291,7 +343,9 @@ module wrp_sched_request
     treq_color <= (beat_unit > 3'd2) ? 2'(beat_unit - 3'd3) : beat_unit[1:0];
   end
 
-  // Count the reads of each band still to complete; fills return in request order, so each belongs to the oldest band
+  // Count the reads of each band still to complete; fills return in request order, so each belongs to the oldest
+  // band. A record is counted one cycle after stage A from registers of its own that no flush clears, and a busy
+  // flag per band holds a nonzero count.
   always_comb begin
     push_beats = '0;
     for (int u = 0; u < 6; u++) begin
@@ -299,9 +353,25 @@ module wrp_sched_request
     end
     oldest = oldest_q;
     for (int k = 3; k >= 0; k--) begin
-      if (outstanding_q[oldest_q + 2'(k)] != '0) begin
+      if (busy_q[oldest_q + 2'(k)]) begin
         oldest = oldest_q + 2'(k);
       end
+    end
+    for (int t = 0; t < 4; t++) begin
+      count_add[t] = count_valid_q & (count_band_q == 2'(t)) & (count_beats_q != '0);
+      count_sub[t] = fill_valid & (oldest == 2'(t)) & busy_q[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      count_valid_q <= 1'b0;
+      count_band_q <= '0;
+      count_beats_q <= '0;
+    end else begin
+      count_valid_q <= a_valid_q;
+      count_band_q <= a_band_q;
+      count_beats_q <= push_beats;
     end
   end
 
@@ -309,6 +379,7 @@ module wrp_sched_request
     if (!rst_n || clear) begin
       fab_alive_q <= 1'b0;
       outstanding_q <= '0;
+      busy_q <= '0;
       oldest_q <= '0;
       lost_valid <= 1'b0;
       lost_bands <= '0;
@@ -317,17 +388,17 @@ module wrp_sched_request
       lost_valid <= 1'b0;
       if (fab_alive && !fab_alive_q) begin
         lost_valid <= 1'b1;
-        for (int t = 0; t < 4; t++) begin
-          lost_bands[t] <= outstanding_q[t] != '0;
-        end
+        lost_bands <= busy_q;
         outstanding_q <= '0;
+        busy_q <= '0;
       end else begin
         oldest_q <= oldest;
         for (int t = 0; t < 4; t++) begin
-          outstanding_q[t] <= outstanding_q[t] + ((a_valid_q && a_band_q == 2'(t)) ? 9'(push_beats) : 9'd0) - ((fill_valid && oldest == 2'(t) && outstanding_q[t] != '0) ? 9'd1 : 9'd0);
+          outstanding_q[t] <= outstanding_q[t] + (count_add[t] ? 9'(count_beats_q) : 9'd0) - (count_sub[t] ? 9'd1 : 9'd0);
+          busy_q[t] <= count_add[t] | (busy_q[t] & ~(count_sub[t] & (outstanding_q[t] == 9'd1)));
         end
-        if (outstanding_q == '0 && a_valid_q) begin
-          oldest_q <= a_band_q;
+        if (busy_q == '0 && count_valid_q) begin
+          oldest_q <= count_band_q;
         end
       end
     end

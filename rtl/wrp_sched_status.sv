@@ -31,9 +31,15 @@ module wrp_sched_status
   logic [3:0][17:0]                stamp_q;
   logic                            stamp_wait_q;
   logic [BAND_TAG_W-1:0]           stamp_band_q;
+  logic [17:0]                     stamp_pick_q;
+  logic [9:0]                      elapsed_low;
+  logic [8:0]                      elapsed_high;
+  logic [8:0]                      elapsed_high_borrow;
   logic [17:0]                     elapsed_q;
   logic                            first_q;
   logic                            last_q;
+  logic                            first_count_q;
+  logic                            last_count_q;
   logic [2:0]                      beats_q;
   logic                            walked_q;
   logic [BAND_TAG_W-1:0]           walked_tag_q;
@@ -74,24 +80,36 @@ module wrp_sched_status
     end
   end
 
-  // Measure to the band's first and last FIFO words, counting both end cycles
+  // Measure to the band's first and last FIFO words, counting both end cycles. The band's stamp is
+  // picked in the cycle of the word and subtracted in the next, when time_q already counts the end cycle,
+  // and the high half is formed for both borrows so that no borrow runs across all 18 bits.
+  assign elapsed_low = {1'b0, time_q[8:0]} - {1'b0, stamp_pick_q[8:0]};
+  assign elapsed_high = time_q[17:9] - stamp_pick_q[17:9];
+  assign elapsed_high_borrow = time_q[17:9] + ~stamp_pick_q[17:9];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stamp_pick_q <= '0;
       elapsed_q <= '0;
       first_q <= 1'b0;
       last_q <= 1'b0;
+      first_count_q <= 1'b0;
+      last_count_q <= 1'b0;
+      last_band_q <= '0;
       band_cycles <= '0;
       latency <= '0;
-      last_band_q <= '0;
     end else begin
-      elapsed_q <= time_next - stamp_q[wrote_band];
+      stamp_pick_q <= stamp_q[wrote_band];
       first_q <= wrote_first;
       last_q <= wrote_last;
       last_band_q <= wrote_band;
-      if (first_q) begin
+      elapsed_q <= {elapsed_low[9] ? elapsed_high_borrow : elapsed_high, elapsed_low[8:0]};
+      first_count_q <= first_q;
+      last_count_q <= last_q;
+      if (first_count_q) begin
         latency <= (elapsed_q[17:8] != '0) ? 8'hff : elapsed_q[7:0];
       end
-      if (last_q) begin
+      if (last_count_q) begin
         band_cycles <= elapsed_q;
       end
     end

@@ -89,6 +89,7 @@ module wrp_sched_tags
     logic [SPAN_INDEX_W-1:0] span;
     logic                    span_last;
     logic                    band_last;
+    logic                    repeat_tile;
   } search_t;
 
   // Entry state, free-running clock
@@ -117,6 +118,8 @@ module wrp_sched_tags
   logic [1:0]                   search_count_q;
   logic                         search_push;
   logic                         search_pop;
+  logic [TILE_W-1:0]            pushed_tile_x_q;
+  logic [TILE_W-1:0]            pushed_tile_y_q;
   search_t                      search_head;
   logic                         l2_ready;
 
@@ -162,6 +165,8 @@ module wrp_sched_tags
   logic [READ_COUNT_W-1:0]      reads_out_q;
   logic [READ_COUNT_W-1:0]      reads_out_next;
   logic [READ_COUNT_W-1:0]      first_wait_q;
+  logic                         first_load_q;
+  logic [READ_COUNT_W-1:0]      first_wait;
   logic [2:0]                   push_reads;
   logic [2:0]                   fill_unit;
 
@@ -325,6 +330,16 @@ module wrp_sched_tags
     end
   end
 
+  // Keep the tile of the last lookup queued. A lookup leaves the queue only while L2 is empty or commits,
+  // so when L2 commits it holds the lookup queued just before the head, and the repeat flag of the head
+  // stands for the tile compare against L2.
+  always_ff @(posedge clk) begin
+    if (search_push) begin
+      pushed_tile_x_q <= lookup_tile_x;
+      pushed_tile_y_q <= lookup_tile_y;
+    end
+  end
+
   for (genvar i = 0; i < 2; i++) begin : g_search
     logic    search_clk;
     search_t search;
@@ -344,6 +359,7 @@ module wrp_sched_tags
       search.span <= lookup_span;
       search.span_last <= lookup_span_last;
       search.band_last <= lookup_band_last;
+      search.repeat_tile <= (lookup_tile_x == pushed_tile_x_q) & (lookup_tile_y == pushed_tile_y_q);
     end
 
     assign search_q[i] = search;
@@ -414,7 +430,7 @@ module wrp_sched_tags
     l2_span_q <= search_head.span;
     l2_span_last_q <= search_head.span_last;
     l2_band_last_q <= search_head.band_last;
-    if (l2_commit && l2_uses_entry && search_head.tile_x == l2_tile_x_q && search_head.tile_y == l2_tile_y_q) begin
+    if (l2_commit && l2_uses_entry && search_head.repeat_tile) begin
       l2_match_q <= l2_target;
     end else begin
       l2_match_q <= l1_match;
@@ -450,26 +466,32 @@ module wrp_sched_tags
 
   // Hold the band's first coordinate until every read requested up to its first span has filled. Fills
   // return in request order, so counting them down is exact, while a test of the entries' requested
-  // states would also wait for halves that later spans asked for.
+  // states would also wait for halves that later spans asked for. The count is taken from reads_out_q
+  // in the cycle after the span's last lookup, which keeps the commit off the count's carry chain.
   assign first_span = (l2_band_q == first_band) & (l2_span_q == '0);
+  assign first_wait = first_load_q ? reads_out_q : first_wait_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       first_band <= '0;
       first_done_q <= 1'b0;
+      first_load_q <= 1'b0;
       first_wait_q <= '0;
       first_ready <= 1'b0;
     end else begin
-      first_ready <= first_done_q & (first_wait_q == '0) & ~walk_begin;
+      first_ready <= first_done_q & (first_wait == '0) & ~walk_begin;
+      first_load_q <= 1'b0;
       if (walk_begin) begin
         first_band <= walk_begin_band;
         first_done_q <= 1'b0;
         first_wait_q <= '0;
       end else if (l2_commit && first_span && l2_span_last_q) begin
         first_done_q <= 1'b1;
-        first_wait_q <= fab_alive ? reads_out_next : '0;
-      end else if (fill_valid && first_wait_q != '0) begin
-        first_wait_q <= first_wait_q - 1'b1;
+        first_load_q <= 1'b1;
+      end else if (fill_valid && first_wait != '0) begin
+        first_wait_q <= first_wait - 1'b1;
+      end else begin
+        first_wait_q <= first_wait;
       end
     end
   end

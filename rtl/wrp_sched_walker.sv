@@ -74,8 +74,8 @@ module wrp_sched_walker
 
   logic [TILE_W-1:0]                     box_x_low;
   logic [TILE_W-1:0]                     box_x_high;
-  logic [HALF_ROW_W-1:0]                 box_row_low;
-  logic [HALF_ROW_W-1:0]                 box_row_high;
+  logic [TILE_W-1:0]                     box_y_low;
+  logic [TILE_W-1:0]                     box_y_high;
 
   logic                                  out_clk;
   logic                                  out_load;
@@ -138,27 +138,42 @@ module wrp_sched_walker
     end
   end
 
-  // Union box of the three colors
-  always_comb begin
-    box_x_low = w1_column_low_q[0];
-    box_x_high = w1_column_high_q[0];
-    box_row_low = w1_row_low_q[0];
-    box_row_high = w1_row_high_q[0];
-    for (int c = 1; c < 3; c++) begin
-      if (w1_column_low_q[c] < box_x_low) begin
-        box_x_low = w1_column_low_q[c];
-      end
-      if (w1_column_high_q[c] > box_x_high) begin
-        box_x_high = w1_column_high_q[c];
-      end
-      if (w1_row_low_q[c] < box_row_low) begin
-        box_row_low = w1_row_low_q[c];
-      end
-      if (w1_row_high_q[c] > box_row_high) begin
-        box_row_high = w1_row_high_q[c];
-      end
+  // Largest and smallest of three, from three compares made side by side
+  function automatic logic [TILE_W-1:0] largest(input logic [TILE_W-1:0] first,
+                                                input logic [TILE_W-1:0] second,
+                                                input logic [TILE_W-1:0] third);
+    logic first_wins;
+    logic second_wins;
+    first_wins = (first >= second) & (first >= third);
+    second_wins = second >= third;
+    if (first_wins) begin
+      return first;
+    end else if (second_wins) begin
+      return second;
     end
-  end
+    return third;
+  endfunction
+
+  function automatic logic [TILE_W-1:0] smallest(input logic [TILE_W-1:0] first,
+                                                 input logic [TILE_W-1:0] second,
+                                                 input logic [TILE_W-1:0] third);
+    logic first_wins;
+    logic second_wins;
+    first_wins = (first <= second) & (first <= third);
+    second_wins = second <= third;
+    if (first_wins) begin
+      return first;
+    end else if (second_wins) begin
+      return second;
+    end
+    return third;
+  endfunction
+
+  // Union box of the three colors. Halving a half row keeps its order, so the tile rows are compared directly.
+  assign box_x_low = smallest(w1_column_low_q[0], w1_column_low_q[1], w1_column_low_q[2]);
+  assign box_x_high = largest(w1_column_high_q[0], w1_column_high_q[1], w1_column_high_q[2]);
+  assign box_y_low = smallest(w1_row_low_q[0][HALF_ROW_W-1:1], w1_row_low_q[1][HALF_ROW_W-1:1], w1_row_low_q[2][HALF_ROW_W-1:1]);
+  assign box_y_high = largest(w1_row_high_q[0][HALF_ROW_W-1:1], w1_row_high_q[1][HALF_ROW_W-1:1], w1_row_high_q[2][HALF_ROW_W-1:1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || stop) begin
@@ -188,10 +203,10 @@ module wrp_sched_walker
       w2_row_low_q <= w1_row_low_q;
       w2_row_high_q <= w1_row_high_q;
       w2_box_x_high_q <= box_x_high;
-      w2_box_y_low_q <= box_row_low[HALF_ROW_W-1:1];
-      w2_box_y_high_q <= box_row_high[HALF_ROW_W-1:1];
+      w2_box_y_low_q <= box_y_low;
+      w2_box_y_high_q <= box_y_high;
       w2_x_q <= box_x_low;
-      w2_y_q <= box_row_low[HALF_ROW_W-1:1];
+      w2_y_q <= box_y_low;
     end else if (w2_y_q == w2_box_y_high_q) begin
       w2_x_q <= w2_x_q + 1'b1;
       w2_y_q <= w2_box_y_low_q;
