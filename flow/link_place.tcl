@@ -87,7 +87,38 @@ proc fixed_in_row {row} {
   return $taken
 }
 
-# Place each path in its pin's row, from the east end of the row westwards
+# Give each flop's output two loads only, the first cell to the pin and a buffer beside the flop that
+# takes every other load (the next scan flop, the divider's feedback), so every lane pin's launch sees the
+# same load. A scan wire to a far flop made one data pin 20 ps later than its lane clock.
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_SL]
+set isolations {}
+dict for {name cells} $paths {
+  set flop [lindex $cells end]
+  set to_pin [lindex $cells end-1]
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  set others {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $to_pin} {
+      lappend others $iterm
+    }
+  }
+  set label [string map {[ _ ] _} $name]
+  set isolation [odb::dbInst_create $block $isolation_master link_isolation_$label]
+  set isolated [odb::dbNet_create $block link_isolated_$label]
+  [$isolation findITerm A] connect $output_net
+  [$isolation findITerm Y] connect $isolated
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $isolated
+  }
+  dict set isolations $name $isolation
+}
+
+# Place each path and its buffer in its pin's row, from the east end of the row westwards
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 dict for {name cells} $paths {
   set bterm [$block findBTerm $name]
@@ -106,7 +137,7 @@ dict for {name cells} $paths {
   set box [$row getBBox]
   set taken [fixed_in_row $row]
   set right [$box xMax]
-  foreach inst $cells {
+  foreach inst [concat $cells [list [dict get $isolations $name]]] {
     set width [[$inst getMaster] getWidth]
     # Step west past any fixed cell in the way
     set moved 1
