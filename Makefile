@@ -7,14 +7,14 @@ THREADS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: help ci function early floorplan-check model signoff test place-landing
+.PHONY: help ci function early floorplan-check model signoff test place-landing views own-checks
 
 help:
 	@echo "make ci         landing checks: function, flow to placement, early sign-off, floorplan check"
 	@echo "make test       bench on the RTL"
 	@echo "make model      Murphi models of the fence"
 	@echo "make place      synthesis, floorplan and placement"
-	@echo "make signoff    every stage to GDS and the whole sign-off"
+	@echo "make signoff    every stage to GDS, the views, the whole sign-off and the own scripts"
 
 # Check the RTL and bench
 test:
@@ -47,5 +47,41 @@ ci:
 model:
 	bash model/murphi/run.sh
 
-signoff: final
-	signoff run $(CONFIG) -j $(THREADS)
+# Hand-off views: each corner's timing model in a session of its own, because with both corners loaded the
+# fast model takes the slow corner's delays
+VIEWS = build/views
+
+views: final
+	$(FLOW_MAKE) CORNERS=slow do-generate_abstract
+	$(FLOW_MAKE) CORNERS=fast do-generate_abstract
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wrp.gds
+	cp $(FLOW_RESULTS)/wrp.lef $(VIEWS)/wrp.lef
+	cp $(FLOW_RESULTS)/wrp_slow.lib $(VIEWS)/wrp_ss.lib
+	cp $(FLOW_RESULTS)/wrp_fast.lib $(VIEWS)/wrp_ff.lib
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/wrp.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/wrp.spef
+	cp constraints/wrp_func.sdc constraints/wrp_shift.sdc $(VIEWS)/
+
+# The project's own sign-off scripts, for the targets that the sign-off command does not measure
+OWN = build/signoff-own
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+own-checks:
+	mkdir -p $(OWN)
+	status=0; \
+	python3 scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v --work $(OWN)/scan_flush || status=1; \
+	python3 scripts/xcheck.py $(FLOW_RESULTS)/1_2_yosys.v --work $(OWN)/xcheck || status=1; \
+	python3 scripts/clock_tree.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --out $(OWN) || status=1; \
+	python3 scripts/link_skew.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --out $(OWN) || status=1; \
+	openroad -exit -no_init -no_splash -python scripts/vt_share.py --odb $(FINAL_ODB) --out $(OWN) || status=1; \
+	openroad -exit -no_init -no_splash -python scripts/utilization.py --odb $(FINAL_ODB) --out $(OWN) || status=1; \
+	exit $$status
+
+# Every stage to GDS, the views, the sign-off command and the own scripts; both verdicts are given
+signoff: views
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/wrp || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
