@@ -411,8 +411,12 @@ set until a core reset. Every status register reads 0 while the core domain is
 in reset.
 
 LATENCY is updated when a band's first output FIFO word is written, and
-BAND_CYCLES and FETCH_BEATS when its last word is written. A band abandoned
-before one of these events leaves that register as it was.
+BAND_CYCLES and FETCH_BEATS when its last word is written. The core domain
+takes three core cycles after the write for LATENCY and BAND_CYCLES and two for
+FETCH_BEATS, so for one core cycle FETCH_BEATS can show the new band while
+BAND_CYCLES still shows the one before. A status read is a snapshot of all
+three, so read them after the band has ended if you need one band's figures.
+A band abandoned before one of these events leaves that register as it was.
 
 * BAND_CYCLES counts from the cycle in which the band's first coordinate is
   issued to the cycle in which its last output FIFO word is written. It

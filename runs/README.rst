@@ -61,3 +61,48 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - not routed
      - 79,105 cells (64,941 without buffers, inverters and ties), 20,560 um2 with macros, 15.4% SLVT
      - the landing's netlist
+   * - place_03
+     - detailed placement, setup repair
+     - -119.9
+     - -11,800
+     - not timed
+     - not routed
+     - not routed
+     - 79,105 cells, 56.1% utilization, 12.9% SLVT
+     - re-pipeline blend, pose, cell setup, filters, FIFO and scheduler
+   * - cts_01
+     - clock tree without repair (trials be1 to be4)
+     - not repaired
+     - not repaired
+     - not repaired
+     - not routed
+     - not routed
+     - core_clk skew 222.4 to 86.2 ps, insertion 572.0 to 430.2 ps
+     - gate split, muxes at their pins, SLVT tree, SRAM and link leaves
+   * - place_04
+     - global placement, stopped at iteration 390
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - overflow 0.92
+     - regions on the filter registers stop the placer
+   * - synth_03
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 78,052 cells (64,052 without buffers, inverters and ties), 20,483 um2 with macros
+     - the re-pipelined RTL
+   * - place_05
+     - detailed placement, setup repair
+     - -6.9 (registers), -78.4 (lane ports, ideal clocks)
+     - -11.6 (registers)
+     - +12.4 before the tree
+     - not routed
+     - not routed
+     - 81,103 cells, 56.5% utilization, 7.9% SLVT
+     - placed target met on every register path

@@ -8,9 +8,9 @@ pose and pupil position extrapolated to the band's emission time, and sends
 the pixels to the display PHY over three DDR lanes. It is one flat block,
 `wrp`, in ASAP7 at 1188 MHz, with 20 SRAM macros.
 
-![Placed layout](runs/place_02.png)
+![Placed layout](runs/place_05.png)
 
-The picture is the placed database of run place_02 (see runs/README.rst):
+The picture is the placed database of run place_05 (see runs/README.rst):
 the twelve tile-cache banks along the north edge, the basis and band-mesh
 memories along the south edge and the output FIFO at the east edge beside the
 link pins.
@@ -18,42 +18,45 @@ link pins.
 ## State
 
 The RTL of every unit, its bench, the fence's Murphi models, the
-specification and the flow through placement are in place. The design is not
-signed off. It has not been taken through clock-tree synthesis, routing or a
-whole sign-off run, no hand-off view has been built, and the RTL is not
-frozen. The figures come from the commit that last changed this table,
-except where the run column names older RTL; runs/README.rst has each run's
-record.
+specification and the flow through placement are in place, and the placed
+design meets its placement target on every register path. The design is not
+signed off. The clock-tree, routing and hand-off stages and the own sign-off
+scripts exist but have not yet run end to end on the current RTL, so there
+is no whole sign-off run, no hand-off view and no RTL freeze yet. The figures
+come from the commit that last changed this table; runs/README.rst has each
+run's record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Band throughput `band_cycles` | at most 36,000 core cycles | 35,172 | bench `test=workload` (CTRL.bp_off, 125 ns fabric round trip) |
+| Band throughput `band_cycles` | at most 36,000 core cycles | 35,182 | bench `test=workload` (CTRL.bp_off, 125 ns fabric round trip) |
 | First coordinate to first FIFO write | at most 15 core cycles | 15 (LATENCY register) | bench `test=workload` |
 | Tile beats a band, lens case | none | 19,703 (model: 19,703) | bench `test=workload` |
 | Tolerated fabric round trip, lens case, 64 entries | specification: 376 fab cycles (model) | exact at 330 fab cycles, band late at 450 | bench `test=workload`, `test=fabric_over` |
 | Bench | every run passes | 12 of 12 | `make test` |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 16 of 20 | `make function` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | `make function` |
 | Fence models | no violation, under 5 minutes a run | 19 runs pass | `make model` |
-| Cells | about 48,000 (estimate) | 79,105 synthesised, 64,941 without buffers, inverters and ties | synth_02 |
+| Cells | about 48,000 (estimate) | 78,052 synthesised, 64,052 without buffers, inverters and ties | synth_03 |
 | TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | see doc/spec.rst, Table size |
-| Utilization | 56% | 55% at the floorplan | place_02 |
-| Core outline | about 1.6:1, long edge north | 251.4 x 157.1 um (1.60) | place_02 |
-| SLVT share | at most 32% of cells | 15.4% after synthesis | synth_02 |
-| Setup at SS, func, placed | WNS no worse than -42 ps before the clock tree | -120.2 ps, TNS -13.1 ns | place_02 (RTL before the last fetch and band-start fixes) |
-| core_clk skew and insertion | 80 ps, 350 ps | not measured: no clock tree yet | |
-| Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | not measured: no clock tree yet | |
+| Utilization | 56% | 56.5% after placement | place_05 |
+| Core outline | about 1.6:1, long edge north | 251.4 x 157.1 um (1.60) | place_05 |
+| SLVT share | at most 32% of cells | 7.9% after placement | place_05 |
+| Setup at SS, func, placed | WNS no worse than -42 ps before the clock tree | -6.9 ps, TNS -11.6 ps, 3 endpoints (registers); lane ports -78.4 ps with ideal lane clocks | place_05 |
+| core_clk skew and insertion | 80 ps, 350 ps | 86.2 ps, 430.2 ps (placement parasitics, previous RTL) | cts_01, trial be4 |
+| Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | 504.3 to 510.9 ps, 6.6 ps between lanes; setup at the pins -17.3 ps with the uncertainty (previous RTL) | cts_01 |
 | Static IR drop | 3% a rail | not measured | |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run --only coverage` |
 | Sign-off | SIGNOFF PASS | not run in full | |
 
 ## Building
 
 The project needs these tools on the PATH: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys,
-Verilator, and for `make model` the Debian package `rumur`.
+Verilator, Icarus Verilog for the own scan and four-state scripts, and for `make model` the Debian package `rumur`.
 
     make test        # the bench on the RTL (signoff --only lock,design,bench)
     make model       # the Murphi models of the fence
     make place       # synthesis, floorplan, power grid and placement
+    make signoff     # every stage to GDS, the hand-off views, the sign-off command and the own scripts
     make ci          # the landing checks
 
 The test command is `make ci`. It runs the bench and the mutant check, the
@@ -74,5 +77,15 @@ settings to the floorplan and scan rules. Build products go under `build/`.
 
 ## Open items
 
-The items that fail or are not yet run stand in `signoff/pending`. The main ones are the placed setup slack, the clock trees, the
-route, the whole sign-off run and the hand-off views.
+The items that fail or are not yet run stand in `signoff/pending`: the
+whole sign-off run, the clock-tree targets and the filters' positions under
+their cache banks.
+
+The sign-off command judges everything it measures. The project's own
+scripts, run by `make signoff` after it, cover the rest: `scripts/scan_flush.py`
+(a shift simulation through all 16 chains on the final netlist),
+`scripts/xcheck.py` (a four-state Icarus run in which no control output is
+unknown after reset), `scripts/clock_tree.py` (core_clk skew and insertion,
+lane-clock insertion and lane-to-lane skew), `scripts/link_skew.py` (the
+per-lane data-to-clock report at SS and FF, a hand-off view),
+`scripts/vt_share.py` and `scripts/utilization.py`.
