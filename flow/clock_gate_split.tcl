@@ -83,3 +83,8 @@ foreach gate $gates {
   }
 }
 utl::report "Clock gate split: $split of [llength $gates] gates split, $added gates added, at most $gate_limit registers each"
+
+# Buffer the enables, which now reach every copy of their gate from one driver: an enable left on its
+# OR3x1 took 504 ps to reach a copy 100 um away
+estimate_parasitics -placement
+repair_design

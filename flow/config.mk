@@ -76,7 +76,8 @@ export POST_DETAIL_PLACE_TCL = $(WRP_FLOW)/detail_place_post.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree and repair
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT tree buffers: about 40 ps less insertion than LVT in the cts_01 trials
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(WRP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(WRP_FLOW)/cts_post.tcl
 export WRP_SDC = $(SDC_FILE)
