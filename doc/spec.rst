@@ -868,7 +868,15 @@ Sinks 255 um from the east core_clk pin sit at about 285 ps, so a balanced link
 leaf would put the lane clocks at 403 to 423 ps. The link leaf needs about 120
 to 140 ps from its clock pin to the lane pin, so it gets its own insertion
 target. The cache read clocks and the other SRAM clocks hang on the register
-tree, not on a separate macro tree. The fab_clk insertion target leaves about
+tree, not on a separate macro tree, each through its own buffer beside the
+leaf buffer that it copies, because an SRAM clock pin and its wire on a leaf
+make that leaf about 140 ps late.
+
+Before the tree is built, every clock gate that drives more than 20
+registers is split into copies of at most 20, each placed among its own
+registers, and the clock muxes stand beside their functional clock pins. A
+gate with hundreds of registers would need three or four buffer levels behind
+it, and the tree builder would then delay every other branch to match. The fab_clk insertion target leaves about
 300 ps of the 652 ps that an AXI output has inside the block (1250 ps less the
 560 ps outside and 37.5 ps of uncertainty) for the launch flop and the port
 buffer.
