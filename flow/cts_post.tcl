@@ -27,9 +27,18 @@ proc tree_root {net} {
   }
 }
 
-# Hang each SRAM clock pin on the register tree near it, through its own buffer fed from the net above
-# the nearest flop's leaf. An SRAM clock pin with its long wire on a leaf net made that
-# leaf 140 ps late. Clock gates don't count as flops, since their input leaves are earlier than any flop's.
+# Find the net that feeds a tree buffer's input
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+# Hang each SRAM clock pin on the register tree near it, through its own buffer. An SRAM clock pin with
+# its long wire on a leaf net made that leaf 140 ps late. Clock gates don't count as flops, since their input leaves are earlier than any flop's.
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set count 0
 foreach entry $::sram_clocks {
@@ -71,13 +80,21 @@ foreach entry $::sram_clocks {
     continue
   }
 
-  # Feed the pin's buffer from the leaf buffer's input, beside the leaf buffer, so it switches with the
-  # leaf and drives the wire to the macro itself
+  # Feed the pin's buffer from two levels above the leaf, beside the leaf buffer, so the macro is clocked
+  # about one level ahead of its registers. The macros' 50 ps input hold then needs no delay cells, which
+  # ran hold repair into 4,900 buffers and a crash (RSZ-3009) with the macros clocked with their leaves,
+  # and the read data, the cache's long path, gains the same time.
   set parent ""
   foreach leaf_iterm [$leaf getITerms] {
     if {[$leaf_iterm isOutputSignal] && [regexp {^BUF} [[[$leaf_iterm getInst] getMaster] getName]]} {
       set parent [[[$leaf_iterm getInst] findITerm A] getNet]
       lassign [[$leaf_iterm getInst] getLocation] x y
+    }
+  }
+  if {$parent ne ""} {
+    set above [driver_input $parent]
+    if {$above ne ""} {
+      set parent $above
     }
   }
   if {$parent eq ""} {
@@ -101,14 +118,6 @@ utl::report "Clock tree: [llength $::sram_clocks] SRAM clock pins hung on the re
 # Give the link's launch flops a leaf of their own, fed two levels above their first leaf. Every lane
 # pin then launches from one buffer, so the lane clocks and their data share the whole tree, and the
 # earlier leaf brings the lane clocks to their pins inside their insertion target.
-proc driver_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  return ""
-}
 set link_clocks {}
 foreach name $::held_flops {
   lappend link_clocks [[$block findInst $name] findITerm CLK]

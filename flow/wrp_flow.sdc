@@ -7,6 +7,12 @@ source $::env(WRP_ROOT)/constraints/wrp_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk 0 [get_ports scan_en]
 
+# Skip hold from scan_en itself. It changes only between shift and capture, with the test clock held, and
+# against the built tree its zero input delay read as a 268 ps hold miss at every scan flop, which ran
+# hold repair into 4,900 buffers and a crash (RSZ-3009). The paths it enables, scan data from flop to
+# flop, keep their hold repair.
+set_false_path -hold -from [get_ports scan_en]
+
 # Keep repair off the lane pins. Their check is a window against a forwarded clock, which the link's
 # placement and its own clock leaf set; before the tree the lane clocks are ideal and the window can't be
 # judged, and after it repair would only add delay to one side of it. Sign-off judges them.

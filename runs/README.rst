@@ -106,3 +106,21 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - not routed
      - 81,103 cells, 56.5% utilization, 7.9% SLVT
      - placed target met on every register path
+   * - route_01
+     - detailed routing of the be4 tree, stopped at 90% of the first iteration
+     - not repaired
+     - not repaired
+     - not repaired
+     - 0 at global route
+     - 13,800 open in the first iteration
+     - 847,101 um of global routes
+     - the router needs about two hours on six threads
+   * - cts_02
+     - clock tree of place_05; repair stopped (RSZ-3009), then built without repair
+     - -94.9 before repair
+     - -26,303 before repair
+     - -49.0 at SS before repair
+     - not routed
+     - not routed
+     - core_clk skew 76.1 ps, insertion 413.5 ps, lanes 460.6 to 461.8 ps
+     - SLVT tree, buffered enables, no hold from scan_en, SRAMs clocked a level early

@@ -41,8 +41,8 @@ run's record.
 | Core outline | about 1.6:1, long edge north | 251.4 x 157.1 um (1.60) | place_05 |
 | SLVT share | at most 32% of cells | 7.9% after placement | place_05 |
 | Setup at SS, func, placed | WNS no worse than -42 ps before the clock tree | -6.9 ps, TNS -11.6 ps, 3 endpoints (registers); lane ports -78.4 ps with ideal lane clocks | place_05 |
-| core_clk skew and insertion | 80 ps, 350 ps | 86.2 ps, 430.2 ps (placement parasitics, previous RTL) | cts_01, trial be4 |
-| Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | 504.3 to 510.9 ps, 6.6 ps between lanes; setup at the pins -17.3 ps with the uncertainty (previous RTL) | cts_01 |
+| core_clk skew and insertion | 80 ps, 350 ps | 76.1 ps, 413.5 ps (placement parasitics, before repair) | cts_02 |
+| Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | 460.6 to 461.8 ps, 1.2 ps between lanes, data -13.7 to +13.8 ps from their clock at SS and FF (placement parasitics) | cts_02 |
 | Static IR drop | 3% a rail | not measured | |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run --only coverage` |
 | Sign-off | SIGNOFF PASS | not run in full | |
