@@ -19,10 +19,12 @@ link pins.
 
 The RTL of every unit, its bench, the fence's Murphi models, the
 specification and the flow through placement are in place, and the placed
-design meets its placement target on every register path. The design is not
-signed off. The clock-tree, routing and hand-off stages and the own sign-off
-scripts exist but have not yet run end to end on the current RTL, so there
-is no whole sign-off run, no hand-off view and no RTL freeze yet. The figures
+design meets its placement target on every register path. Its clock tree
+is built (cts_02): core_clk skew and the link window meet their targets,
+while insertion and lane-clock insertion do not, and timing repair after the
+tree has not yet run to the end. The design is not signed off. Detailed
+routing, GDS and the hand-off views have not yet been built on the current
+RTL, so there is no whole sign-off run and no RTL freeze yet. The figures
 come from the commit that last changed this table; runs/README.rst has each
 run's record.
 
