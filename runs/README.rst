@@ -124,3 +124,12 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - not routed
      - core_clk skew 76.1 ps, insertion 413.5 ps, lanes 460.6 to 461.8 ps
      - SLVT tree, buffered enables, no hold from scan_en, SRAMs clocked a level early
+   * - cts_03
+     - clock tree of place_05 with repair, stopped in hold repair (RSZ-3009)
+     - -25.9 after setup repair
+     - -1,731 after setup repair
+     - -58.4, -6.4 ns after 2,123 buffers
+     - not routed
+     - not routed
+     - no database written
+     - buffer the link flops' scan inputs; SRAM address hold
