@@ -22,7 +22,7 @@ specification and the flow through placement are in place, and the placed
 design meets its placement target on every register path. Its clock tree
 is built (cts_02): core_clk skew and the link window meet their targets,
 while insertion and lane-clock insertion do not, and timing repair after the
-tree has not yet run to the end. The design is not signed off. Detailed
+tree stops in hold repair (cts_03). The design is not signed off. Detailed
 routing, GDS and the hand-off views have not yet been built on the current
 RTL, so there is no whole sign-off run and no RTL freeze yet. The figures
 come from the commit that last changed this table; runs/README.rst has each
@@ -38,13 +38,14 @@ run's record.
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | `make function` |
 | Fence models | no violation, under 5 minutes a run | 19 runs pass | `make model` |
 | Cells | about 48,000 (estimate) | 78,052 synthesised, 64,052 without buffers, inverters and ties | synth_03 |
-| TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | see doc/spec.rst, Table size |
+| TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | the specification, Table size |
 | Utilization | 56% | 56.5% after placement | place_05 |
 | Core outline | about 1.6:1, long edge north | 251.4 x 157.1 um (1.60) | place_05 |
 | SLVT share | at most 32% of cells | 7.9% after placement | place_05 |
 | Setup at SS, func, placed | WNS no worse than -42 ps before the clock tree | -6.9 ps, TNS -11.6 ps, 3 endpoints (registers); lane ports -78.4 ps with ideal lane clocks | place_05 |
 | core_clk skew and insertion | 80 ps, 350 ps | 76.1 ps, 413.5 ps (placement parasitics, before repair) | cts_02 |
 | Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | 460.6 to 461.8 ps, 1.2 ps between lanes, data -13.7 to +13.8 ps from their clock at SS and FF (placement parasitics) | cts_02 |
+| Setup at SS after the tree | met in every mode and corner | -25.9 ps, 339 endpoints after setup repair (placement parasitics; hold repair then stopped) | cts_03 |
 | Static IR drop | 3% a rail | not measured | |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run --only coverage` |
 | Sign-off | SIGNOFF PASS | not run in full | |
