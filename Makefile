@@ -21,7 +21,7 @@ test:
 	signoff run $(CONFIG) --only lock,design,bench --out build/ci/test
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
 
 # Place without the setup repair, as far as the landing checks need; they judge constraints,
 # taps and the floorplan, not slack
@@ -82,6 +82,6 @@ own-checks:
 # Every stage to GDS, the views, the sign-off command and the own scripts; both verdicts are given
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/wrp || status=1; \
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(THREADS) --out build/signoff/wrp || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

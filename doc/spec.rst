@@ -868,9 +868,16 @@ Sinks 255 um from the east core_clk pin sit at about 285 ps, so a balanced link
 leaf would put the lane clocks at 403 to 423 ps. The link leaf needs about 120
 to 140 ps from its clock pin to the lane pin, so it gets its own insertion
 target. The cache read clocks and the other SRAM clocks hang on the register
-tree, not on a separate macro tree, each through its own buffer beside the
-leaf buffer that it copies, because an SRAM clock pin and its wire on a leaf
-make that leaf about 140 ps late.
+tree, not on a separate macro tree, because an SRAM clock pin and its wire on a
+leaf make that leaf about 140 ps late. Each SRAM clock pin gets its own buffer,
+which stands at the pin and is fed three levels above the nearest register
+leaf, so the macro is clocked ahead of the registers that drive its address
+and data: the macros' 50 ps input hold then needs few delay cells, and the read
+data gains the same time.
+
+Repair after the tree works on setup first, then on hold. Hold repair may use
+the kit's delay cells, and its buffer share is capped, so that a path that it
+can't mend ends the repair rather than filling the core.
 
 Before the tree is built, every clock gate that drives more than 20
 registers is split into copies of at most 20, each placed among its own

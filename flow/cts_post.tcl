@@ -80,22 +80,34 @@ foreach entry $::sram_clocks {
     continue
   }
 
-  # Feed the pin's buffer from two levels above the leaf, beside the leaf buffer, so the macro is clocked
-  # about one level ahead of its registers. The macros' 50 ps input hold then needs no delay cells, which
-  # ran hold repair into 4,900 buffers and a crash (RSZ-3009) with the macros clocked with their leaves,
-  # and the read data, the cache's long path, gains the same time.
+  # Feed the pin's buffer from three levels above the leaf, so the macro is clocked ahead of its
+  # registers: the macros' 50 ps input hold then needs few delay cells, and the read data, the cache's long
+  # path, gains the same time. The buffer stands at the pin, so its own wire is short. Placed at the leaf
+  # buffer instead, cts_03's buffer drove 37 fF of wire to bank 9's read clock (129 ps of slew, 57 ps of
+  # wire): that clock came 70 ps after the read address's launch, and hold repair added thousands of
+  # buffers without mending it.
   set parent ""
   foreach leaf_iterm [$leaf getITerms] {
     if {[$leaf_iterm isOutputSignal] && [regexp {^BUF} [[[$leaf_iterm getInst] getMaster] getName]]} {
       set parent [[[$leaf_iterm getInst] findITerm A] getNet]
-      lassign [[$leaf_iterm getInst] getLocation] x y
     }
   }
-  if {$parent ne ""} {
-    set above [driver_input $parent]
-    if {$above ne ""} {
-      set parent $above
+  foreach level {1 2} {
+    if {$parent ne ""} {
+      set above [driver_input $parent]
+      if {$above ne ""} {
+        set parent $above
+      }
     }
+  }
+  # Just outside the macro's halo (1.08 um, MACRO_ROWS_HALO_X, which the flow no longer passes to this
+  # step) on the side of the pin; the pins are on the macro's west edge
+  set box [$inst getBBox]
+  set halo [expr {round(1.6 * [$block getDbUnitsPerMicron])}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $halo - [$sram_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
   }
   if {$parent eq ""} {
     $iterm connect $leaf
@@ -158,9 +170,27 @@ set ::clock_tree_built 1
 source $::env(WRP_SDC)
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize the repair cells; a trial of the later stages may skip the repair
+# Repair setup, then hold, then legalize the repair cells; a trial of the later stages may skip the repair.
+# Hold repair stopped twice (RSZ-3009) on a scan path whose only load was the scan input of a held link
+# flop: the resizer takes no load of a dont-touch cell and then finds nothing to buffer. The held flops are
+# therefore released for hold repair alone, which only adds buffers ahead of loads, and held again after.
+# Their output nets stay dont-touch throughout, so the flop-to-pin paths keep their placed form.
+# Hold repair may use the kit's delay cells (HB1 to HB4, LVT and RVT), which the platform's list bars with
+# every other xp cell: with buffers alone, hold repair took 10,500 cells in cts_04. Its buffer share is
+# capped, so a path that it can't mend ends the repair instead of filling the core.
 if {![info exists ::env(WRP_SKIP_CTS_REPAIR)] || !$::env(WRP_SKIP_CTS_REPAIR)} {
-  repair_timing_helper
+  repair_timing_helper -setup
+  write_db $::env(RESULTS_DIR)/4_1_setup.odb
+  foreach name $::held_flops {
+    [$block findInst $name] setDoNotTouch 0
+  }
+  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold -max_buffer_percent 8
+  set_dont_use $delay_cells
+  foreach name $::held_flops {
+    [$block findInst $name] setDoNotTouch 1
+  }
 }
 detailed_placement
 check_placement -verbose

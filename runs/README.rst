@@ -133,3 +133,12 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - not routed
      - no database written
      - buffer the link flops' scan inputs; SRAM address hold
+   * - cts_04
+     - clock tree of place_05 with repair, held flops released for hold; stopped by hand in hold repair
+     - -25.9 after setup repair
+     - -1,731 after setup repair
+     - -13.0, -61.6 ps after 10,543 buffers (no change over the last 500 iterations)
+     - not routed
+     - not routed
+     - no database written
+     - SRAM clock buffers at their pins, delay cells and a buffer cap for hold repair

@@ -62,11 +62,19 @@ Verilator, Icarus Verilog for the own scan and four-state scripts, and for `make
     make signoff     # every stage to GDS, the hand-off views, the sign-off command and the own scripts
     make ci          # the landing checks
 
-The test command is `make ci`. It runs the bench and the mutant check, the
+The test command is `make ci`. It runs the bench, the mutant check and coverage, the
 flow through detailed placement without the setup repair that `make place`
 adds, `signoff run --early` on the placed database and
 `scripts/check_floorplan.py`, which holds the placed design and the flow's
 settings to the floorplan and scan rules. Build products go under `build/`.
+
+## RTL freeze
+
+The RTL is frozen at commit f4a66ff ("RTL: re-pipeline the paths that missed
+at placement"): `rtl/` and `design.json` as they stand there. After it, an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message, and a new bench, mutant and coverage run. Coverage at the
+freeze: 99.4% of lines and 98.8% of branches (`signoff run --only coverage`).
 
 ## Documents
 
