@@ -89,12 +89,15 @@ set resets [get_ports {core_rst_n fab_rst_n reg_rst_n}]
 set_max_delay 841.7 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# Scan inputs carry nothing in this mode, because scan_en keeps every scan input unselected. Give them half
-# a core_clk period from core_clk, so every input has a delay and each chain head, whichever its domain, stays
-# inside the crossing bounds below; the register port's 2.5 ns budget would break them by 1.8 ns.
+# Scan inputs carry nothing in this mode, because scan_en keeps every scan input unselected. Give them 30%
+# of a core_clk period from core_clk, so every input has a delay and each chain head, whichever its domain,
+# stays inside the crossing bounds below. The delay counts from the mean register arrival (375 ps after the
+# tree), which the bounds' -ignore_clock_latency does not take off: at half a period, a chain head on fab_clk
+# missed its 841.7 ps bound by 65 ps (cts_05, before repair), and the register port's 2.5 ns budget would
+# break it by 1.8 ns.
 set core_ref [at_mean_arrival core_clk]
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_ref -max 420.85 $scan_inputs
+set_input_delay {*}$core_ref -max 252.51 $scan_inputs
 set_input_delay {*}$core_ref -min 0 $scan_inputs
 
 # Crossings between core_clk and fab_clk pass Gray pointers and alive bits through synchronizers;
