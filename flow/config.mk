@@ -87,3 +87,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(WRP_FLOW)/global_route_pre.tcl
+# Repair ends after the tree (cts_post.tcl). The stock repair after global routing would run hold repair with
+# the link launch flops held, which stopped hold repair with RSZ-3009 in cts_03, and a setup pass over the
+# whole design. Routed timing is read at sign-off and its misses are listed.
+export SKIP_INCREMENTAL_REPAIR ?= 1

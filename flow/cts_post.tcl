@@ -177,7 +177,10 @@ estimate_parasitics -placement
 # Their output nets stay dont-touch throughout, so the flop-to-pin paths keep their placed form.
 # Hold repair may use the kit's delay cells (HB1 to HB4, LVT and RVT), which the platform's list bars with
 # every other xp cell: with buffers alone, hold repair took 10,500 cells in cts_04. Its buffer share is
-# capped, so a path that it can't mend ends the repair instead of filling the core.
+# capped, so a path that it can't mend ends the repair instead of filling the core, and so is its iteration
+# count: in cts_05 hold repair had brought the total from -39.6 ns to -0.65 ns by iteration 1,880, with one scan
+# input (u_coord.u_setup.read_state[3]) stuck at -33.4 ps, and in cts_04 the last 500 iterations each added a
+# buffer to a path that did not move. What is left goes to the reports.
 if {![info exists ::env(WRP_SKIP_CTS_REPAIR)] || !$::env(WRP_SKIP_CTS_REPAIR)} {
   repair_timing_helper -setup
   write_db $::env(RESULTS_DIR)/4_1_setup.odb
@@ -186,7 +189,7 @@ if {![info exists ::env(WRP_SKIP_CTS_REPAIR)] || !$::env(WRP_SKIP_CTS_REPAIR)} {
   }
   set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
   unset_dont_use $delay_cells
-  repair_timing_helper -hold -max_buffer_percent 8
+  repair_timing_helper -hold -max_buffer_percent 8 -max_iterations 2500
   set_dont_use $delay_cells
   foreach name $::held_flops {
     [$block findInst $name] setDoNotTouch 1

@@ -142,3 +142,12 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - not routed
      - no database written
      - SRAM clock buffers at their pins, delay cells and a buffer cap for hold repair
+   * - cts_05
+     - clock tree of place_05, SRAM clock buffers at their pins; cut off in hold repair
+     - -46.1 after setup repair (9 endpoints)
+     - -508 after setup repair
+     - -33.4, -654 ps at iteration 1,880
+     - not routed
+     - not routed
+     - no database written
+     - scan inputs at 30% of a period in func; hold repair capped at 2,500 iterations
