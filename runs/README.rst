@@ -124,6 +124,15 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - not routed
      - core_clk skew 76.1 ps, insertion 413.5 ps, lanes 460.6 to 461.8 ps
      - SLVT tree, buffered enables, no hold from scan_en, SRAMs clocked a level early
+   * - route_02
+     - detailed routing of the cts_02 tree, stopped in its second pass
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 25,860 after the first pass
+     - 945,687 vias, 682 mm of wire
+     - detailed routing bounded to two passes
    * - cts_03
      - clock tree of place_05 with repair, stopped in hold repair (RSZ-3009)
      - -25.9 after setup repair
