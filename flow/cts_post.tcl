@@ -180,7 +180,8 @@ estimate_parasitics -placement
 # capped, so a path that it can't mend ends the repair instead of filling the core, and so is its iteration
 # count: in cts_05 hold repair had brought the total from -39.6 ns to -0.65 ns by iteration 1,880, with one scan
 # input (u_coord.u_setup.read_state[3]) stuck at -33.4 ps, and in cts_04 the last 500 iterations each added a
-# buffer to a path that did not move. What is left goes to the reports.
+# buffer to a path that did not move. What is left goes to the reports. In cts_06 the log's iteration count
+# ran to 7,170 without the iteration cap ending it; the buffer cap is what bounds the repair.
 if {![info exists ::env(WRP_SKIP_CTS_REPAIR)] || !$::env(WRP_SKIP_CTS_REPAIR)} {
   repair_timing_helper -setup
   write_db $::env(RESULTS_DIR)/4_1_setup.odb

@@ -160,3 +160,12 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - not routed
      - no database written
      - scan inputs at 30% of a period in func; hold repair capped at 2,500 iterations
+   * - cts_06
+     - fresh placement (make place), tree and repair; taken on to routing
+     - -12.3 after setup repair (4 endpoints, SS and FF)
+     - -312 after setup repair
+     - -16.9, -89.9 ps after 3,712 hold buffers
+     - not routed
+     - not routed
+     - 92,245 cells
+     - first tree taken to routing; tree insertion and skew misses listed
