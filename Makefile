@@ -48,17 +48,24 @@ model:
 	bash model/murphi/run.sh
 
 # Hand-off views: each corner's timing model in a session of its own, because with both corners loaded the
-# fast model takes the slow corner's delays
+# fast model takes the slow corner's delays. The models are written from a copy of the final constraints
+# without set_driving_cell, since the model would otherwise count the clock port's driving cell into every
+# arc and show the top better hold than it has; that copy lives in a results folder of its own.
 VIEWS = build/views
+VIEW_VARIANT = $(FLOW_VARIANT)-views
+VIEW_RESULTS = $(FLOW_WORK)/results/asap7/wrp/$(VIEW_VARIANT)
 
 views: final
-	$(FLOW_MAKE) CORNERS=slow do-generate_abstract
-	$(FLOW_MAKE) CORNERS=fast do-generate_abstract
+	rm -rf $(VIEW_RESULTS) && mkdir -p $(VIEW_RESULTS)
+	ln -s $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEW_RESULTS)/
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=slow do-generate_abstract
+	$(FLOW_MAKE) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=fast do-generate_abstract
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/wrp.gds
-	cp $(FLOW_RESULTS)/wrp.lef $(VIEWS)/wrp.lef
-	cp $(FLOW_RESULTS)/wrp_slow.lib $(VIEWS)/wrp_ss.lib
-	cp $(FLOW_RESULTS)/wrp_fast.lib $(VIEWS)/wrp_ff.lib
+	cp $(VIEW_RESULTS)/wrp.lef $(VIEWS)/wrp.lef
+	cp $(VIEW_RESULTS)/wrp_slow.lib $(VIEWS)/wrp_ss.lib
+	cp $(VIEW_RESULTS)/wrp_fast.lib $(VIEWS)/wrp_ff.lib
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/wrp.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/wrp.spef
 	cp constraints/wrp_func.sdc constraints/wrp_shift.sdc $(VIEWS)/

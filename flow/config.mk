@@ -97,3 +97,6 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 # What is left goes to the DRC and antenna reports.
 export DETAILED_ROUTE_END_ITERATION ?= 2
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(WRP_FLOW)/final_pre.tcl

@@ -37,6 +37,84 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
+# Read addresses are 32-byte aligned, and a read is 1 beat (tile) or 12 beats (mesh), so these bits are always
+# 0 (the interface, Ports: axi_araddr and axi_arlen)
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen[2]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "32-byte aligned read addresses and burst lengths of 0 or 11 leave these bits at 0"
+
+# Clock-domain crossings (the specification, Crossings and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fetch.beat_send", "u_fetch.beat_taken", "u_fetch.error_at_fab", "u_fetch.mesh_send", "u_fetch.mesh_taken", "u_fetch.u_fill_fifo.rd_bin[3]", "u_fetch.u_fill_fifo.rd_gray", "u_fetch.u_fill_fifo.wr_bin[3]", "u_fetch.u_fill_fifo.wr_gray", "u_fetch.u_treq_fifo.rd_bin[3]", "u_fetch.u_treq_fifo.rd_gray", "u_fetch.u_treq_fifo.wr_bin[3]", "u_fetch.u_treq_fifo.wr_gray", "u_pose.send", "u_pose.taken", "u_regs.push_ack", "u_regs.push_req", "u_regs.status_ack", "u_regs.status_req"]
+reason = "Gray pointers of the two async FIFOs (the top bit of a Gray code is its binary top bit), toggles of the pose, mesh-beat and mesh-request handshakes, the fill error flag, and the request and acknowledge of the configuration push and status sample; each is first sampled in a wrp_sync chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_first", "u_core_reset.u_second"]
+reason = "core reset, asserted asynchronously and released through wrp_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.u_first", "u_fab_reset.u_second"]
+reason = "fabric reset, asserted asynchronously and released through wrp_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_first", "u_reg_reset.u_second"]
+reason = "register-port reset, asserted asynchronously and released through wrp_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fetch.u_fill_fifo.wr_alive", "u_fetch.u_treq_fifo.wr_alive", "u_pose.core_live", "u_regs.core_alive"]
+reason = "alive bits: each side of a crossing holds the far side's synchronizers in reset while it is itself in reset, so a reset of one side flushes both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fetch.u_fill_fifo.memory"]
+to = ["u_fetch.u_fill_fifo.rd_data"]
+reason = "fill-completion FIFO words, read only after the write pointer has crossed in Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fetch.u_treq_fifo.memory"]
+to = ["u_fetch.u_treq_fifo.rd_data"]
+reason = "tile-request FIFO words, read only after the write pointer has crossed in Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pose.hold"]
+to = ["u_pose.sample"]
+reason = "pose sample held in its slot until the core has taken it, announced by the pose toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fetch.slot_data", "u_fetch.slot_meta"]
+to = ["u_fetch.mbeat_data", "u_fetch.mbeat_basis", "u_fetch.mbeat_index", "u_fetch.mbeat_row"]
+reason = "mesh beat held in one slot, taken on the synchronized beat toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fetch.mesh_req"]
+to = ["u_fetch.ar_addr", "u_fetch.mesh_tag"]
+reason = "mesh read request held in one slot, taken on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.regs"]
+to = ["u_regs.cfg"]
+reason = "configuration registers held while the push request crosses; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold"]
+to = ["u_regs.status_at_reg"]
+reason = "status sample held in the core domain while its request crosses; the register port takes it on the synchronized request"
+
 # Scan inputs carry nothing in func; 30% of a core_clk period from core_clk holds them there and keeps each
 # chain head inside its crossing bound (constraints/wrp_func.sdc says why)
 [[timing.port]]
