@@ -91,10 +91,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(WRP_FLOW)/global_route_pre.tcl
 # the link launch flops held, which stopped hold repair with RSZ-3009 in cts_03, and a setup pass over the
 # whole design. Routed timing is read at sign-off and its misses are listed.
 export SKIP_INCREMENTAL_REPAIR ?= 1
-# Detailed routing stops after its second pass, and antennas are judged at sign-off rather than repaired by
-# further routing passes: the first pass alone took 68 minutes on ten threads and left 25,860 violations
-# (route_02), and the next pass had done 30% in 30 minutes, so a full route would take over three hours.
-# What is left goes to the DRC and antenna reports.
+# Detailed routing stops after its third pass (iterations 0 to 2), and antennas are judged at sign-off rather
+# than repaired by further routing passes, so that the first full pass reaches GDS: on fourteen threads the
+# three passes took 27, 45 and 26 minutes and left 26,411, 2,825 and 1,789 violations (final_01).
+# What is left goes to the DRC reports.
 export DETAILED_ROUTE_END_ITERATION ?= 2
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 

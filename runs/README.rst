@@ -132,7 +132,7 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - none
      - 25,860 after the first pass
      - 945,687 vias, 682 mm of wire
-     - detailed routing bounded to two passes
+     - detailed routing passes bounded
    * - cts_03
      - clock tree of place_05 with repair, stopped in hold repair (RSZ-3009)
      - -25.9 after setup repair

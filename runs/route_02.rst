@@ -16,6 +16,6 @@ on M3, recheck 3,051 and metal spacing 1,476. The second pass had done 30% in
 tree; no routed database was written.
 
 What it decided: a full detailed route takes over three hours here, so the
-first full pass to GDS stops detailed routing after two passes and judges
+first full pass to GDS bounds the number of detailed-routing passes and judges
 antennas at sign-off (``flow/config.mk``), and the remaining violations go to
 the DRC reports.
