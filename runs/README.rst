@@ -169,3 +169,12 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
      - not routed
      - 92,245 cells
      - first tree taken to routing; tree insertion and skew misses listed
+   * - final_01
+     - cts_06 routed (three detailed-routing passes), extracted, GDS; whole sign-off run in func and shift at SS, TT and FF
+     - -73.6 at SS, extracted
+     - -14,970 at SS, extracted
+     - -15.0 ps at FF (func, 14 scan inputs); -271 ps in shift
+     - none at global routing
+     - 1,789 router violations, 50 LVS shorts
+     - 92,245 cells, 60.7% of the core
+     - first full pass: SIGNOFF FAIL with every miss in signoff/pending

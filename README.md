@@ -8,25 +8,25 @@ pose and pupil position extrapolated to the band's emission time, and sends
 the pixels to the display PHY over three DDR lanes. It is one flat block,
 `wrp`, in ASAP7 at 1188 MHz, with 20 SRAM macros.
 
-![Placed layout](runs/place_05.png)
+![Routed layout](runs/final_01.png)
 
-The picture is the placed database of run place_05 (see runs/README.rst):
-the twelve tile-cache banks along the north edge, the basis and band-mesh
-memories along the south edge and the output FIFO at the east edge beside the
-link pins.
+The picture is the routed database of run final_01 (see runs/README.rst),
+the flow's routing view: the twelve tile-cache banks along the north edge, the
+basis and band-mesh memories along the south edge, the output FIFO at the
+east edge beside the link pins; white crosses mark the detailed router's
+remaining violations.
 
 ## State
 
 The RTL of every unit, its bench, the fence's Murphi models, the
-specification and the flow through placement are in place, and the placed
-design meets its placement target on every register path. Its clock tree
-is built (cts_02): core_clk skew and the link window meet their targets,
-while insertion and lane-clock insertion do not, and timing repair after the
-tree stops in hold repair (cts_03). The design is not signed off. Detailed
-routing, GDS and the hand-off views have not yet been built on the current
-RTL, so there is no whole sign-off run and no RTL freeze yet. The figures
-come from the commit that last changed this table; runs/README.rst has each
-run's record.
+specification and the flow to GDS are in place, and the RTL is frozen (below).
+The first full pass (final_01) went from synthesis through the clock tree,
+timing repair after the tree, global and detailed routing, extraction and the
+GDS, and had a whole sign-off run in func and shift at SS, TT and FF:
+21 checks pass, and routing, IR drop, DRC, LVS, slack, clock slew and
+electrical slew fail, each listed with its figure and cause in
+`signoff/pending`. The design is not signed off. The figures come from the
+commit that last changed this table; runs/README.rst has each run's record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,21 +34,24 @@ run's record.
 | First coordinate to first FIFO write | at most 15 core cycles | 15 (LATENCY register) | bench `test=workload` |
 | Tile beats a band, lens case | none | 19,703 (model: 19,703) | bench `test=workload` |
 | Tolerated fabric round trip, lens case, 64 entries | specification: 376 fab cycles (model) | exact at 330 fab cycles, band late at 450 | bench `test=workload`, `test=fabric_over` |
-| Bench | every run passes | 12 of 12 | `make test` |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | `make function` |
+| Bench | every run passes | 18 of 18 | `signoff run` (final_01) |
+| Mutants | 85% of 30, 70% of 20 control | passed | `signoff run` (final_01) |
 | Fence models | no violation, under 5 minutes a run | 19 runs pass | `make model` |
 | Cells | about 48,000 (estimate) | 78,052 synthesised, 64,052 without buffers, inverters and ties | synth_03 |
 | TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | the specification, Table size |
-| Utilization | 56% | 56.5% after placement | place_05 |
+| Utilization | 56% +- 3 | 56.5% after placement (place_05), 60.7% routed | `scripts/utilization.py` (final_01) |
 | Core outline | about 1.6:1, long edge north | 251.4 x 157.1 um (1.60) | place_05 |
-| SLVT share | at most 32% of cells | 7.9% after placement | place_05 |
+| SLVT share | at most 32% of cells | 12.3% of 92,245 cells | `scripts/vt_share.py` (final_01) |
 | Setup at SS, func, placed | WNS no worse than -42 ps before the clock tree | -6.9 ps, TNS -11.6 ps, 3 endpoints (registers); lane ports -78.4 ps with ideal lane clocks | place_05 |
-| core_clk skew and insertion | 80 ps, 350 ps | 76.1 ps, 413.5 ps (placement parasitics, before repair) | cts_02 |
-| Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | 460.6 to 461.8 ps, 1.2 ps between lanes, data -13.7 to +13.8 ps from their clock at SS and FF (placement parasitics) | cts_02 |
-| Setup at SS after the tree | met in every mode and corner | -25.9 ps, 339 endpoints after setup repair (placement parasitics; hold repair then stopped) | cts_03 |
-| Static IR drop | 3% a rail | not measured | |
+| core_clk skew and insertion | 80 ps, 350 ps | 118.4 ps (registers alone 84.6 ps), 424.4 ps (extracted, SS) | `scripts/clock_tree.py` (final_01) |
+| Lane clocks, link window | 420 ps, 150 ps between lanes, +-40 ps at the pins | 491.1 to 491.9 ps, 1.2 ps between lanes, data -19.9 to +19.3 ps from their clock at SS and FF (extracted) | `scripts/clock_tree.py`, `scripts/link_skew.py` (final_01) |
+| Setup, every mode and corner | met | -73.6 ps at SS in func, 816 endpoints, TNS -14.97 ns (tag table); lane outputs -4.3 ps | `signoff run` (final_01) |
+| Static IR drop | 3% a rail | VDD 7.66%, VSS 6.06% (166 mW) | `signoff run` (final_01) |
+| Hold, every mode and corner | met | func FF -15.0 ps on 14 scan inputs; shift SS -271 ps on 653 crossing receivers' D pins, outputs -144 ps | `signoff run` (final_01) |
+| Routing and DRC | no violation | 1,789 router violations after three passes; 50 shorts at LVS | `signoff run` (final_01) |
+| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,319 scan flops | `scripts/scan_flush.py` (final_01) |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS | not run in full | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical | `signoff run` (final_01) |
 
 ## Building
 
@@ -88,9 +91,12 @@ freeze: 99.4% of lines and 98.8% of branches (`signoff run --only coverage`).
 
 ## Open items
 
-The items that fail or are not yet run stand in `signoff/pending`: the
-whole sign-off run, the clock-tree targets and the filters' positions under
-their cache banks.
+The items that fail stand in `signoff/pending`, each with its figure from
+final_01 and its cause: setup and hold (func and shift), slew, clock slew,
+the routing, DRC and LVS violations that the bounded detailed routing leaves,
+IR drop, the clock tree's skew and insertion, utilization, and the filters'
+positions under their cache banks. The flow bounds detailed routing to three
+passes and runs no repair after global routing (`flow/config.mk` says why).
 
 The sign-off command judges everything it measures. The project's own
 scripts, run by `make signoff` after it, cover the rest: `scripts/scan_flush.py`
