@@ -228,8 +228,10 @@ because the macros have typical-only models.
      - 2.5 mW
      - 5.0 mW
 
-The grid is sized for 100 mW in all (about 143 mA at 0.7 V), an estimate that
-stands until the cell power from the sustained workload's activity exists.
+The grid is sized for 100 mW in all (about 143 mA at 0.7 V). The sign-off
+run of final_01 read 166 mW on its simulated workload, and a static drop of
+7.66% on VDD and 6.06% on VSS against 3%, so the grid and its bump sources
+are open items.
 
 Hand-off views
 --------------
@@ -250,12 +252,17 @@ The Makefile builds the hand-off views from the routed design.
    * - netlist
      - Verilog netlist with scan chains stitched
    * - SPEF
-     - extracted parasitics at SS and FF
+     - extracted parasitics (one set of extraction rules serves SS and FF)
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
 
-None of these views is built yet in this state of the project, so none is
-delivered with it.
+``make views`` writes them into ``build/views``. Each Liberty model is written
+in a session of its own corner, since with both corners loaded the fast model
+takes the slow corner's delays, and from a copy of the final constraints
+without ``set_driving_cell``, since the model would otherwise count the clock
+port's driving cell into every arc. They were first written from final_01's
+routed design, which is not signed off (see the README), so they serve trial
+integration only. Views are build products and are not committed.
 
 Open items
 ----------
