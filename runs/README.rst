@@ -3,6 +3,9 @@ Runs
 
 Each run that decided something has a record here. Figures are at SS 0.63 V
 100 C in func with placement parasitics unless the record says otherwise.
+``signoff.csv`` is generated: ``signoff run --record`` wrote it from final_01's
+sign-off run, and the sign-off command's record check compares later runs with
+it.
 
 .. list-table::
    :header-rows: 1

@@ -144,7 +144,11 @@ The project's own scripts (``make own-checks FLOW_VARIANT=fin2``):
    vt_share: PASS, SLVT 11331 of 92245 cells, 12.3% (limit 32%)
    utilization: FAIL, 60.7% of 39509 um2 (target 56% +- 3)
 
-Every failure stands in ``signoff/pending`` with its figure and cause.
+The run was made a second time with ``--record`` (``-j 12``), which gave the
+same verdicts and figures and wrote ``runs/signoff.csv``; the record check,
+which had no row to compare against in the first run, then stood as written
+rather than compared. Every failure stands in ``signoff/pending`` with its
+figure and cause.
 
 What the next pass needs, from these reports: repair of slew and timing after
 global routing with the held link flops released for hold, as after the tree;
