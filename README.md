@@ -97,6 +97,8 @@ the routing, DRC and LVS violations that the bounded detailed routing leaves,
 IR drop, the clock tree's skew and insertion, utilization, and the filters'
 positions under their cache banks. The flow bounds detailed routing to three
 passes and runs no repair after global routing (`flow/config.mk` says why).
+The six mutants that survive the bench are listed, with the runs they still
+need, in tb/README.rst.
 
 The sign-off command judges everything it measures. The project's own
 scripts, run by `make signoff` after it, cover the rest: `scripts/scan_flush.py`
