@@ -290,8 +290,8 @@ testbench run.
      - The clock muxes are held beside their pins through the tree step and
        drive their trees through a BUFx16f. The launch flops and lane
        dividers take their own leaf from the core mux's output and lead the
-       tree by 150 to 350 ps. Every path into a launch flop starts at the
-       link's serializer registers.
+       tree by 150 to 350 ps (20 to 100 ps since P12). Every path into a
+       launch flop starts at the link's serializer registers.
      - ``scripts/clock_tree.py`` (lane clocks and the lead), ``link_skew.py``
        (every lane pin at SS and FF) and setup on the launch flops at
        sign-off
@@ -304,3 +304,29 @@ testbench run.
        array centred on the core, and every strap under a pad fed.
      - sign-off's ir check (2.66% and 2.55% in a trial on final_01's
        database) and the next routed run
+   * - P11
+     - In final_01 to final_03 (extracted, SS) the core_clk insertion was 424
+       to 454 ps and the skew 118 to 134 ps. The tree builder put two buffer
+       levels behind every clock gate, delayed the ungated register tree by
+       two delay buffers to meet them, and hung ten SRAM clock buffers on one
+       level-2 node, whose two branches came 20 to 40 ps late.
+     - serious
+     - A trim step after the builder: each gate drives its own registers, the
+       gate buffers, delay buffers and dummy loads are removed, the SRAM
+       buffers on a node get a feed buffer of their own, and one level comes
+       out of each branch (run cts_09: 70.5 ps and 343.8 ps, estimated).
+     - ``scripts/clock_tree.py`` on the extracted final (every core_clk sink
+       with the SRAM clock pins), sign-off's clocks check (slew at every
+       sink) and the scan flush, which shifts every chain through the new
+       tree at gate level
+   * - P12
+     - In shift the lane pins are timed for hold from the mean scan_clk
+       arrival, and the link leaf led it by 312 ps, so the lane pins missed
+       output hold by 149.1 ps at SS and 122.3 ps at FF (final_03).
+     - serious
+     - With the trimmed tree the leaf is delayed by seven BUFx2 stages to a
+       lead of about 40 ps, which keeps the lane clocks under 420 ps. Hold at
+       FF is still short by about 11 ps (run cts_09, estimated), and that
+       miss stays open.
+     - sign-off's slack check in shift at SS, TT and FF, and
+       ``scripts/clock_tree.py`` (lane clocks and the lead)

@@ -889,7 +889,7 @@ Clock trees
      - skew at most 80 ps, insertion at most 350 ps
    * - link leaf of core_clk
      - tapped right after the core mux, leading the mean register arrival
-       by 150 to 350 ps, outside the skew figure
+       by 20 to 100 ps, outside the skew figure
    * - lnk_clk0 to lnk_clk2
      - at most 420 ps from the core_clk pin to each lane pin, lanes within
        150 ps of each other, designed lag of 6 to 11 ps against their data
@@ -905,35 +905,75 @@ leaf would put the lane clocks at 403 to 423 ps, and final_01, with the leaf fed
 two levels above the flops' first leaf, put them at 491 ps. The launch flops
 and the lane dividers therefore take their own leaf from the core mux's output,
 and the mux stands beside core_clk, just south of the lane pins, held there
-through the tree step. The leaf is two buffers deep, and every lane pin
-launches from its one leaf buffer, so the lanes keep their alignment. The leaf
-then leads the mean register arrival by about 300 ps, which the table bounds at
-150 to 350 ps. Each launch flop's scan output has a buffer beside the flop, so
-every lane's held net carries the same short stub, and the scan hop to the
-next chain flop, which the lead makes a hold path, is on a net that repair can
-reach. The lower bound keeps
-the lane clocks under 420 ps, since a lane pin sits about 125 ps after its
-launch flop's clock. The lead costs setup only on the paths into the launch
-flops, and every one of them starts at the link's own serializer registers.
-The worst, from ``u_link.phase``, had 337 ps of slack in final_01 with a lead
-of about 60 ps, so the upper bound leaves about 50 ps. The launch flops drive
+through the tree step. Every lane pin launches from the leaf's one buffer, so
+the lanes keep their alignment, and each launch flop's scan output has a
+buffer beside the flop, so every lane's held net carries the same short stub
+and the scan hop to the next chain flop is on a net that repair can reach.
+
+The leaf is fed through seven BUFx2 stages and a BUFx12 after the tap, which
+set its lead on the mean register arrival. A lane pin sits about 118 ps after
+its leaf at SS, and the trimmed tree's mean register arrival is about 320 ps,
+so the lane clocks stay under 420 ps with a lead of 20 ps or more. In shift,
+the lane pins are timed for hold from the mean scan_clk arrival, so each
+picosecond of lead is a picosecond of output hold lost there: final_03, with a
+312 ps lead, missed it by 149.1 ps at SS, and a 66 ps lead still misses it
+by 23.6 ps at FF (cts_09), hence the upper bound of 100 ps. The designed lead is about 40 ps (cts_09: lane clocks at
+397 ps, lane output hold in shift +54.9 ps at SS and -11.2 ps at FF, estimated
+from placement). A lead small enough to hold at FF as well would put the lane
+clocks over 420 ps with this tree (lead 16 ps: 422 ps, and -2.0 ps at FF). The
+lead costs setup only on the paths into the launch flops, and every one of
+them starts at the link's own serializer registers. The launch flops drive
 only their pins and their scan successors, so the lead adds no functional hold
 path.
 
 Each clock mux drives its tree through a BUFx16f beside it, because the trunk
 from the east edge to the middle of the register mass is about 26 fF, which
 the AO22x2 mux alone drove in 59 ps. The insertion target counts from the
-core_clk pin, so the tree itself has about 350 ps. In final_01 the latest
-register sat behind the mux (25 ps, with the mux moved to the middle of the
-die and the port's driver on the long wire, 55 ps), two delay buffers (40 ps),
-two root buffers (41 ps), five branch levels (166 ps, one of them a BUFx8 with
-twelve loads and 54 fF) and its leaf (28 ps). The two delay buffers come from
-the tree builder's latency balancing: it builds the clock gates' inputs as a
-tree of their own and then delays the register tree until the two trees'
-average arrivals meet. The tree builder's clustering settings, clock gates
-hung below the leaves, larger branch buffers and removing the delay buffers
-were each tried on final_01's placement, and none brought the insertion under
-350 ps with the skew under 80 ps (Clock tree trials in the run records).
+core_clk pin. The latest register's budget in the trim trials (cts_09, placement
+parasitics, late arrival at SS) is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ps
+   * - port and its driving cell
+     - 2
+   * - core mux, AO22x2
+     - 33
+   * - trunk buffer, BUFx16f
+     - 27
+   * - root buffer, with 124 um of trunk
+     - 70
+   * - three branch levels
+     - 106
+   * - leaf buffer
+     - 47
+   * - clock gate and its wire to the register
+     - 58
+   * - total
+     - 344
+
+The tree builder puts two buffer levels behind every clock gate, builds the
+gates' inputs as a tree of their own, and then delays the ungated register
+tree with two delay buffers until the two trees' average arrivals meet. In
+final_01 to final_03 that left the insertion at 424 to 454 ps and the skew at
+118 to 134 ps. A trim step after the builder therefore changes the core_clk
+tree only, and leaves the fabric and register-port trees as built:
+
+- Each gate drives its registers itself, an ICGx4, or an ICGx5 above 14
+  registers, since it has at most 20 and stands among them. The buffers
+  behind the gates, the delay buffers and the builder's dummy loads are
+  removed.
+- Both branches are then one level deeper than the target allows. The gate
+  tree's level-3 buffers, each of which splits into two level-4 buffers close
+  by, are removed and the level-2 buffers take a BUFx16f. The register tree's
+  head buffer, which drives only the level-0 buffer beside it, is removed.
+- A leaf buffer that reaches its gates over more than 40 um takes a BUFx16f.
+
+Clustering settings, gates hung below the leaves, larger branch buffers and
+removing the delay buffers alone were tried before and missed one target or
+the other (Clock tree trials in the run records).
 
 The cache read clocks and the other SRAM clocks hang on the register
 tree, not on a separate macro tree, because an SRAM clock pin and its wire on a
@@ -941,7 +981,9 @@ leaf make that leaf about 140 ps late. Each SRAM clock pin gets its own buffer,
 which stands at the pin and is fed three levels above the nearest register
 leaf, so the macro is clocked ahead of the registers that drive its address
 and data: the macros' 50 ps input hold then needs few delay cells, and the read
-data gains the same time.
+data gains the same time. The SRAM buffers that hang on one tree node are fed
+through a buffer of their own placed toward them, because ten of them on one
+level-2 node made both of its branches 20 to 40 ps late.
 
 Repair after the tree works on setup first, then on hold. Hold repair may use
 the kit's delay cells, and its buffer share is capped, so that a path that it

@@ -195,6 +195,27 @@ lassign [$link_buffer getLocation] x y
 $second setLocation [expr {$x - [[$second getMaster] getWidth]}] $y
 $second setPlacementStatus PLACED
 
+# Delay the link leaf by seven BUFx2 stages ahead of the feed buffer. In shift the lane pins are timed for
+# hold from the mean register arrival, so every picosecond of lead is a picosecond of hold lost there
+# (final_03: -149.1 ps at SS with a 312 ps lead). With the trimmed tree the lanes keep their 420 ps
+# target with a lead of about 40 ps (cts_09: lanes 397 ps, lane hold in shift +54.9 ps at SS and -11.2 ps
+# at FF, estimated).
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delay_net $feed
+[$second findITerm A] disconnect
+for {set stage 0} {$stage < 7} {incr stage} {
+  set delay [odb::dbInst_create $block $delay_master clkbuf_link_delay_$stage]
+  set next [odb::dbNet_create $block clknet_link_delay_$stage]
+  $next setSigType CLOCK
+  [$delay findITerm A] connect $delay_net
+  [$delay findITerm Y] connect $next
+  lassign [$second getLocation] x y
+  $delay setLocation [expr {$x - ($stage + 1) * [$delay_master getWidth]}] $y
+  $delay setPlacementStatus PLACED
+  set delay_net $next
+}
+[$second findITerm A] connect $delay_net
+
 # Give every link flop's scan output a buffer beside the flop. The flop's output net is held from the flop
 # to its pin, so a chain successor on it added its wire to one lane's data (lnk_d0[4] 27.5 ps late against
 # its clock at global routing in final_02, with the scan load 15.6 um away), and hold repair could not
@@ -229,6 +250,8 @@ utl::report "Clock tree: $count link scan outputs buffered beside their flops"
 foreach name $::held_flops {
   [$block findInst $name] setDoNotTouch 1
 }
+
+source $::env(WRP_FLOW)/clock_tree_trim.tcl
 
 # Read the constraints again with the tree built, so port budgets count from the mean register arrival
 set ::clock_tree_built 1

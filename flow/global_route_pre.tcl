@@ -1,5 +1,33 @@
 # Before global routing
 
+# Remove the clock cells and nets that the tree trim disconnected
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+    continue
+  }
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+      set connected 1
+    }
+  }
+  if {!$connected} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+set empty 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+utl::report "Before global routing: $removed disconnected clock cells and $empty empty nets removed"
+
 # Derate the lower layers more than the upper ones, where the cells' pins and the SRAM pin channels crowd.
 # With 0.5, 0.35 and 0.2 the router put 45% of M2's and 37% of M3's capacity to use and 3.6% of M7's (trial
 # on final_01's tree), and detailed routing spent its passes on M2 pin access.

@@ -217,6 +217,15 @@ it.
      - not routed
      - gates driving their registers: 2,202 buffers, 514 um2 out
      - scan order taken into the flow; next tree: gates drive their registers, register tree rebalanced
+   * - cts_09
+     - core_clk tree trim trials on final_02's placement, no repair
+     - not repaired
+     - not repaired
+     - not repaired
+     - not routed
+     - not routed
+     - 1,788 gate buffers, 40 delay buffers, 9 level buffers, 816 dummy loads out
+     - trim taken into the flow: skew 70.5 ps, insertion 343.8 ps (estimated)
    * - final_03
      - synthesis to GDS, chains ordered after the tree, unbounded routing; whole sign-off run, recorded
      - -47.4 at SS, extracted
