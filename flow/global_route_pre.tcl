@@ -28,6 +28,25 @@ foreach net [$block getNets] {
 }
 utl::report "Before global routing: $removed disconnected clock cells and $empty empty nets removed"
 
+# Take the tree's spacing rule off the clock nets that reach registers
+# The trim makes each gate's net a leaf. With the rule kept, detailed routing of final_04 stalled at 15
+# spacing violations between those nets and the registers they clock, on its eighth pass.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      $net setNonDefaultRule NULL
+      incr cleared
+      break
+    }
+  }
+}
+utl::report "Before global routing: spacing rule taken off $cleared clock nets that reach registers"
+
 # Derate the lower layers more than the upper ones, where the cells' pins and the SRAM pin channels crowd.
 # With 0.5, 0.35 and 0.2 the router put 45% of M2's and 37% of M3's capacity to use and 3.6% of M7's (trial
 # on final_01's tree), and detailed routing spent its passes on M2 pin access.

@@ -235,3 +235,12 @@ it.
      - 0 router violations; routing, DRC and LVS pass
      - 88,229 cells, 59.6% of the core
      - SIGNOFF OPEN (25 pass; slack, electrical, clocks open); post-route ECO repaired but not rerouted
+   * - final_04
+     - the trimmed tree on final_03's placement, to global routing; detailed routing
+     - -25.0 at SS after global-route repair (estimated)
+     - -902 at SS after global-route repair (estimated)
+     - +7.9 ps after global-route repair
+     - none, 863 mm
+     - first route stalled at 15 spacing violations (gate nets kept the tree's spacing rule)
+     - 58.4% at global routing
+     - spacing rule taken off clock nets that reach registers; routing again
