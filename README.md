@@ -30,7 +30,17 @@ cause, as do the own clock-tree and utilization targets. The post-route ECO
 stage (`make eco`, part of `make signoff`) repaired final_03's routed database
 to +0.02 ps of setup and -7.0 ps of hold with sign-off's parasitics, but its
 reroute (a whole-design pass, 6,444 violations after the first) did not finish
-in this session, so no figure below comes from it. Each
+in this session, so no figure below comes from it.
+
+The fourth pass, final_04, takes final_03's placement through a trimmed
+core_clk tree (runs/cts_09, runs/final_04): the clock gates drive their own
+registers, the builder's gate buffers, delay buffers and dummy loads come out,
+and the link leaf is delayed to a lead of about 40 ps for the lane pins' hold
+in shift. Read with placement parasitics its tree meets both targets (70.5 ps,
+341.9 ps) and the lane clocks reach 397 ps. It has been routed globally (no
+overflow, 58.4% utilization); its first detailed route stalled on the tree's
+spacing rule, which the flow now takes off clock nets that reach registers,
+and its detailed route, sign-off and ECO are not done. Each
 figure names the run and the commit that made it (final_03: the flow at
 8d8f52b; the bench figures at the commit given).
 
@@ -46,9 +56,9 @@ figure names the run and the commit that made it (final_03: the flow at
 | Cells | about 48,000 (estimate) | 78,052 synthesised, 64,052 without buffers, inverters and ties | synth_03 |
 | TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | the specification, Table size |
 | Die outline | at most 41,300 um2 | 255.744 x 161.46 um (41,292 um2) | final_03, 8d8f52b |
-| Utilization | 56% +- 3 | 59.6% routed | `scripts/utilization.py` (final_03), 8d8f52b |
+| Utilization | 56% +- 3 | 59.6% routed (final_03); 58.4% at global routing (final_04) | `scripts/utilization.py` (final_03, 8d8f52b; final_04, 60c1b11) |
 | SLVT share | at most 32% of cells | 14.8% of 88,229 cells | `scripts/vt_share.py` (final_03), 8d8f52b |
-| core_clk skew and insertion | 80 ps, 350 ps | 127.3 ps, 437.4 ps (extracted, SS) | `scripts/clock_tree.py` (final_03), 8d8f52b |
+| core_clk skew and insertion | 80 ps, 350 ps | 127.3 ps, 437.4 ps (extracted, SS); final_04's tree step 70.5 ps, 341.9 ps (placement parasitics) | `scripts/clock_tree.py` (final_03, 8d8f52b; final_04, 1e7a3a4) |
 | Lane clocks | 420 ps, 150 ps between lanes | 209.1 to 210.1 ps, 1.0 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (final_03), 8d8f52b |
 | Setup, every mode and corner | met | -47.4 ps at SS in func, 128 endpoints, TNS -1.55 ns (a gated launch into the register tree); lane outputs -5.7 ps | `signoff run` (final_03), 8d8f52b |
 | Hold, every mode and corner | met | func -5.6 ps at FF on 7 endpoints; shift: lane pins -149.1 ps at SS, one chain head -0.3 ps at TT | `signoff run` (final_03), 8d8f52b |
