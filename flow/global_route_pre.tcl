@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+  if {![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
     continue
   }
   set connected 0

@@ -236,11 +236,11 @@ it.
      - 88,229 cells, 59.6% of the core
      - SIGNOFF OPEN (25 pass; slack, electrical, clocks open); post-route ECO repaired but not rerouted
    * - final_04
-     - the trimmed tree on final_03's placement, to global routing; detailed routing
-     - -25.0 at SS after global-route repair (estimated)
-     - -902 at SS after global-route repair (estimated)
-     - +7.9 ps after global-route repair
+     - the trimmed tree on final_03's placement, to GDS; whole sign-off run
+     - -35.0 at SS, extracted
+     - -584 at SS, extracted
+     - func -1.0 at FF; shift outputs -13.2 at FF (met at SS)
      - none, 863 mm
-     - first route stalled at 15 spacing violations (gate nets kept the tree's spacing rule)
-     - 58.4% at global routing
-     - spacing rule taken off clock nets that reach registers; routing again
+     - 0 router violations after seven passes (second route); routing, DRC and LVS pass
+     - 85,756 cells, 58.4% of the core
+     - not signed off: structure (29 disconnected dummy loads, flow fixed), slack, electrical, clocks; clock tree 94.2/372.1 ps

@@ -73,3 +73,112 @@ ps with 327 delay cells.
 
 ``scripts/utilization.py`` on ``5_1_grt.odb``: 58.4% (final_03's: 59.6%), and
 ``scripts/vt_share.py``: SLVT 12.4% of 85,756 cells.
+
+Detailed routing and the final
+------------------------------
+
+The second detailed route (``do-5_2_route``, fourteen threads, unbounded, with
+antenna repair) went 20,996, 1,960, 1,068, 16, 2, 2 and 0 violations in seven
+passes, 47.6 minutes and 39 GB at its peak, and found no antenna violation.
+Fill, the final report with OpenRCX extraction and the GDS took 6 minutes
+(``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``, fourteen
+threads). The picture is ``6_final.def`` drawn by ``flow/layout_image.py``:
+
+.. image:: final_04.png
+
+Own scripts
+-----------
+
+``make own-checks FLOW_VARIANT=f4`` on ``6_final.odb`` and the flow's SPEF:
+
+.. code-block:: text
+
+   SCAN FLUSH PASS: 16 of 16 chains shift, 14384 of 14384 scan flops traced, 680 excepted D pins checked, 1244 cycles, 115 s
+   XCHECK PASS: 13 of 13 control bits known from 0 core cycles after reset to the end of 500, 1 data outputs with unknown bits, 25 s
+   clock_tree: FAIL, core_clk skew 94.2 ps, insertion 372.1 ps, lanes 385.2 to 386.8 ps, lane spread 1.6 ps, link lead 55.5 ps
+   vt_share: PASS, SLVT 10630 of 85756 cells, 12.4% (limit 32%)
+   utilization: PASS, 58.4% of 39509 um2 (target 56% +- 3)
+
+The clock tree, extracted, at SS (``build/signoff-own/clock_tree.rpt``):
+
+.. code-block:: text
+
+   group              pins  early min  early max   late min   late max
+   registers         11954      256.9      322.2      296.1      372.1
+   SRAM clocks          22      245.4      285.2      277.9      324.7
+   link leaf            21      224.6      225.4      260.8      261.9
+   Mean register arrival 317.0 ps (late); link leaf spread 1.1 ps.
+
+Against final_03 (127.3 ps and 437.4 ps) the skew fell by 33 ps and the
+insertion by 65 ps, but the routed tree is 24 to 30 ps slower than its
+placement estimate (70.5 ps and 341.9 ps), where final_03's was 9 ps faster.
+The latest registers are the tag entries' near the middle of the die
+(``u_sched.u_tags.g_entry[2]``, 372.1 ps, 357 to 360 ps in the trial), and the
+earliest sinks are the blend SRAMs (277.9 to 287.4 ps), so both the late tail
+of the gate tree and the SRAMs' early feed set the skew. The registers alone
+span 76 ps. The utilization target is met for the first time: the trim took
+1.2 points out.
+
+Sign-off
+--------
+
+``signoff run signoff/wrp.toml -D variant=f4 -j 13 --out build/signoff/wrp-f4``
+on ``6_final.odb``, with ``signoff/pending`` as committed at a11ba7e. Routing,
+DRC, LVS, IR, power, the gate-level bench (24 of 24), the mutants and every
+logic check pass. The open checks, their lines shortened:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 63 s
+           fail undriven: 29 undriven nets and pins not listed under [[allow]] what = "undriven": clkload0.A, clkload10.A, ...
+   OPEN  electrical   9 of 13 items passed, 388 s
+           fail slew/func/SS: 39 pins over; worst _084610_/A 0.323 ns (at most 0.32)
+           fail slew/func/FF: 119 pins over; worst _084610_/A 0.3459 ns (at most 0.32)
+   OPEN  slack        41 of 48 items passed, 398 s
+           fail setup/func/SS: -0.03504 ns, u_sched.u_tags.l2_match_q[52]$_DFF_P_/QN to u_sched.u_tags.requested_q[141]$_SDFFE_PP0P_/D; 58 of 31405 endpoints miss, by 0.5846 ns in all
+           fail output_setup/func/SS: -0.005301 ns, u_link.lnk_d1[5]$_SDFF_PN0_/QN to lnk_d1[5]; 18 of 93 endpoints miss
+           fail hold/func/FF: -0.001042 ns, u_xbar.bank_raddr[29]$_DFF_P_/QN to u_xbar.g_bank[4].u_bank.u_macro/raddr_in[1]; 1 of 31105 endpoints miss
+           fail output_hold/shift/TT: -0.000939 ns, u_fetch.axi_rready$_SDFF_PN0_/QN to axi_rready; 1 of 112 endpoints miss
+           fail hold/shift/TT: -0.005102 ns, scan_in[4] to u_regs.regs[221]$_SDFFE_PN0P_/SI; 1 of 30722 endpoints miss
+           fail output_hold/shift/FF: -0.013151 ns, u_fetch.axi_rready$_SDFF_PN0_/QN to axi_rready; 47 of 112 endpoints miss, by 0.2602 ns in all
+           fail hold/shift/FF: -0.006981 ns, scan_in[4] to u_regs.regs[221]$_SDFFE_PN0P_/SI; 2 of 30722 endpoints miss
+   OPEN  clocks       17 of 19 items passed, 1900 s
+           fail slew/func/TT: 72.77 ps (at most 60), u_coord.u_setup.left_word[159]$_DFF_P_/CLK; 8 of 14480 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final_03
+     - final_04
+   * - setup at SS, func
+     - -47.4 ps, 128 endpoints, TNS -1.55 ns
+     - -35.0 ps, 58 endpoints, TNS -0.58 ns
+   * - hold at FF, func
+     - -5.6 ps, 7 endpoints
+     - -1.0 ps, 1 endpoint
+   * - output hold in shift
+     - -149.1 ps SS, -130.1 TT, -122.3 FF (lane pins)
+     - met at SS, -0.9 ps TT, -13.2 ps FF (worst axi_rready)
+   * - clock slew at TT
+     - 63.2 ps, 2 sinks
+     - 72.8 ps, 8 sinks (one gate copy)
+   * - data slew at SS
+     - 20 pins, worst 327.8 ps
+     - 39 pins, worst 323.0 ps
+   * - core_clk skew, insertion
+     - 127.3 ps, 437.4 ps
+     - 94.2 ps, 372.1 ps
+   * - utilization
+     - 59.6%
+     - 58.4%
+
+The structure failure is the flow's: the trim disconnects the tree's dummy
+loads, and the step before global routing removed disconnected cells whose
+master starts with BUF, INV or ICG, so 29 CKINVDC dummy loads stayed in the
+layout with their inputs open. The step now removes CKINV cells as well; this
+run was not repeated with the fix. The clock slew miss is the gate copy that
+drives twelve registers of ``u_coord.u_setup`` over a wide spread (it was also
+the latest gate in the trim trials). The post-route ECO (``make eco``) did not
+run on this database, so setup, hold, data slew and clock slew are the figures
+of the flow's own repair. The views were not rebuilt from it.

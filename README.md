@@ -32,15 +32,18 @@ to +0.02 ps of setup and -7.0 ps of hold with sign-off's parasitics, but its
 reroute (a whole-design pass, 6,444 violations after the first) did not finish
 in this session, so no figure below comes from it.
 
-The fourth pass, final_04, takes final_03's placement through a trimmed
+The fourth pass, final_04, took final_03's placement through a trimmed
 core_clk tree (runs/cts_09, runs/final_04): the clock gates drive their own
 registers, the builder's gate buffers, delay buffers and dummy loads come out,
-and the link leaf is delayed to a lead of about 40 ps for the lane pins' hold
-in shift. Read with placement parasitics its tree meets both targets (70.5 ps,
-341.9 ps) and the lane clocks reach 397 ps. It has been routed globally (no
-overflow, 58.4% utilization); its first detailed route stalled on the tree's
-spacing rule, which the flow now takes off clock nets that reach registers,
-and its detailed route, sign-off and ECO are not done. Each
+and the link leaf is delayed to a lead of about 50 ps for the lane pins' hold
+in shift. It routed to no violation in seven passes and had a whole sign-off
+run. Against final_03, setup at SS went from -47.4 to -35.0 ps, func hold
+from -5.6 to -1.0 ps, the shift output hold from -149.1 ps at SS to -13.2 ps
+at FF, the clock tree from 127.3/437.4 ps to 94.2/372.1 ps, and utilization
+from 59.6% to 58.4%, inside its target. Its structure check failed on 29 tree
+dummy loads that the flow left disconnected, which the flow now removes, and
+the post-route ECO did not run on it. The targets below are final_04's where
+it was measured. Each
 figure names the run and the commit that made it (final_03: the flow at
 8d8f52b; the bench figures at the commit given).
 
@@ -56,17 +59,17 @@ figure names the run and the commit that made it (final_03: the flow at
 | Cells | about 48,000 (estimate) | 78,052 synthesised, 64,052 without buffers, inverters and ties | synth_03 |
 | TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | the specification, Table size |
 | Die outline | at most 41,300 um2 | 255.744 x 161.46 um (41,292 um2) | final_03, 8d8f52b |
-| Utilization | 56% +- 3 | 59.6% routed (final_03); 58.4% at global routing (final_04) | `scripts/utilization.py` (final_03, 8d8f52b; final_04, 60c1b11) |
-| SLVT share | at most 32% of cells | 14.8% of 88,229 cells | `scripts/vt_share.py` (final_03), 8d8f52b |
-| core_clk skew and insertion | 80 ps, 350 ps | 127.3 ps, 437.4 ps (extracted, SS); final_04's tree step 70.5 ps, 341.9 ps (placement parasitics) | `scripts/clock_tree.py` (final_03, 8d8f52b; final_04, 1e7a3a4) |
-| Lane clocks | 420 ps, 150 ps between lanes | 209.1 to 210.1 ps, 1.0 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (final_03), 8d8f52b |
-| Setup, every mode and corner | met | -47.4 ps at SS in func, 128 endpoints, TNS -1.55 ns (a gated launch into the register tree); lane outputs -5.7 ps | `signoff run` (final_03), 8d8f52b |
-| Hold, every mode and corner | met | func -5.6 ps at FF on 7 endpoints; shift: lane pins -149.1 ps at SS, one chain head -0.3 ps at TT | `signoff run` (final_03), 8d8f52b |
-| Static IR drop | 3% a rail | VDD 2.63%, VSS 2.56% at 166.8 mW | `signoff run` (final_03), 8d8f52b |
-| Routing, DRC and LVS | no violation | none: the router's eight passes ended at 0, routing, DRC and LVS pass | `signoff run` (final_03), 8d8f52b |
-| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops (ordered by clock arrival), 680 excepted D pins checked | `scripts/scan_flush.py` (final_03), 8d8f52b |
+| Utilization | 56% +- 3 | 58.4% routed | `scripts/utilization.py` (final_04), 60c1b11 |
+| SLVT share | at most 32% of cells | 12.4% of 85,756 cells | `scripts/vt_share.py` (final_04), 60c1b11 |
+| core_clk skew and insertion | 80 ps, 350 ps | 94.2 ps, 372.1 ps (extracted, SS) | `scripts/clock_tree.py` (final_04), 60c1b11 |
+| Lane clocks | 420 ps, 150 ps between lanes | 385.2 to 386.8 ps, 1.6 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (final_04), 60c1b11 |
+| Setup, every mode and corner | met | -35.0 ps at SS in func, 58 endpoints, TNS -0.58 ns; lane outputs -5.3 ps | `signoff run` (final_04), 60c1b11 |
+| Hold, every mode and corner | met | func -1.0 ps at FF on 1 endpoint; shift: outputs -13.2 ps at FF on 47 of 112 (met at SS), one chain head -7.0 ps at FF | `signoff run` (final_04), 60c1b11 |
+| Static IR drop | 3% a rail | VDD 2.60%, VSS 2.52% | `signoff run` (final_04), 60c1b11 |
+| Routing, DRC and LVS | no violation | none: the router's seven passes ended at 0, routing, DRC and LVS pass | `signoff run` (final_04), 60c1b11 |
+| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops (ordered by clock arrival), 680 excepted D pins checked | `scripts/scan_flush.py` (final_04), 60c1b11 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | sign-off of final_03, 6ca0b09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, electrical and clocks open (in `signoff/pending`) | `signoff run --record` (final_03), 8d8f52b |
+| Sign-off | SIGNOFF PASS | not signed off: structure fails on 29 tree dummy loads left disconnected (the flow now removes them); slack, electrical and clocks open (in `signoff/pending`); routing, DRC, LVS, IR, gatesim and every logic check pass | `signoff run` (final_04), 60c1b11 |
 
 ## Building
 
