@@ -314,7 +314,8 @@ testbench run.
      - A trim step after the builder: each gate drives its own registers, the
        gate buffers, delay buffers and dummy loads are removed, the SRAM
        buffers on a node get a feed buffer of their own, and one level comes
-       out of each branch (run cts_09: 70.5 ps and 343.8 ps, estimated).
+       out of each branch (run cts_09: 70.5 ps and 343.8 ps, estimated;
+       final_04, extracted: 94.2 ps and 372.1 ps, both still over).
      - ``scripts/clock_tree.py`` on the extracted final (every core_clk sink
        with the SRAM clock pins), sign-off's clocks check (slew at every
        sink) and the scan flush, which shifts every chain through the new
@@ -325,8 +326,9 @@ testbench run.
        output hold by 149.1 ps at SS and 122.3 ps at FF (final_03).
      - serious
      - With the trimmed tree the leaf is delayed by seven BUFx2 stages to a
-       lead of about 40 ps, which keeps the lane clocks under 420 ps. Hold at
-       FF is still short by about 11 ps (run cts_09, estimated), and that
-       miss stays open.
+       lead of about 40 ps, which keeps the lane clocks under 420 ps. In
+       final_04 (extracted) the lead is 55.5 ps, the lanes 385 to 387 ps,
+       and output hold in shift is met at SS and short by 13.2 ps at FF, a
+       miss that stays open.
      - sign-off's slack check in shift at SS, TT and FF, and
        ``scripts/clock_tree.py`` (lane clocks and the lead)
