@@ -173,6 +173,38 @@ logic check pass. The open checks, their lines shortened:
      - 59.6%
      - 58.4%
 
+The run ended ``SIGNOFF FAIL wrp (not signed off): 23 passed; failed: rtl,
+structure, record; open: slack, clocks, electrical`` after 56 minutes. Two more
+failures came after the lines above:
+
+.. code-block:: text
+
+   FAIL  rtl          3 of 6 items passed, 3355 s
+           fail outputs: 1 of 106 outputs differ from the RTL: pose_ready
+           fail registers: 3007 of 14508 registers' next states differ from the RTL: u_sched.u_band.pix_band[0], ...
+           fail macros: 46 of 2874 macro inputs differ from the RTL: u_xbar.g_bank[9].u_bank.u_macro/raddr_in[0], ...
+   FAIL  record       14 of 17 items passed, 0 s
+           fail cell_area_um2: 13038, recorded as 13528 (within 271)
+           fail hold_slack_ns: -0.013151, recorded as -0.1491 (within 0.0168)
+           fail power_mw: 158.3, recorded as 166.79 (within 3.34)
+
+The record check compares with final_03's recorded figures, which this run
+moved on purpose (less cell area and power from the trim, the shift hold
+from the link lead); ``runs/signoff.csv`` was not recorded again from it.
+
+The rtl failure is not understood and is the first item for the next run.
+final_03 passed the same check with 60 undecided points; here the points file
+lists 20 registers whose next states differ (the scheduler's ``pix_band``,
+``pix_start``, ``pix_wait_q``, the tag table's ``first_*`` registers, four gray
+synchronizers' first stages and ``u_coord.u_walk.walk_band``), 2,987 registers
+not matched, 46 SRAM inputs and ``pose_ready``. The synthesized netlist is
+final_03's, both finals hold the same 15,214 register names, and the registers
+that differ sit on the ungated register tree with the same clock path as in
+final_03. The gate-level bench (24 of 24) and the scan flush pass on this
+netlist. Whether the flow changed logic after the tree step (the trim, the
+link delay chain, the repair) or the check reads this netlist differently was
+not settled in this session.
+
 The structure failure is the flow's: the trim disconnects the tree's dummy
 loads, and the step before global routing removed disconnected cells whose
 master starts with BUF, INV or ICG, so 29 CKINVDC dummy loads stayed in the

@@ -40,9 +40,12 @@ in shift. It routed to no violation in seven passes and had a whole sign-off
 run. Against final_03, setup at SS went from -47.4 to -35.0 ps, func hold
 from -5.6 to -1.0 ps, the shift output hold from -149.1 ps at SS to -13.2 ps
 at FF, the clock tree from 127.3/437.4 ps to 94.2/372.1 ps, and utilization
-from 59.6% to 58.4%, inside its target. Its structure check failed on 29 tree
-dummy loads that the flow left disconnected, which the flow now removes, and
-the post-route ECO did not run on it. The targets below are final_04's where
+from 59.6% to 58.4%, inside its target. Its sign-off verdict is SIGNOFF FAIL: the
+check of the final netlist against the RTL failed (20 registers' next states
+differ and 2,987 are unmatched, where final_03 passed; the gate-level bench
+passes on the same netlist, and the cause is not found), the structure check
+failed on 29 tree dummy loads that the flow left disconnected, which the flow
+now removes, and the post-route ECO did not run on it. The targets below are final_04's where
 it was measured. Each
 figure names the run and the commit that made it (final_03: the flow at
 8d8f52b; the bench figures at the commit given).
@@ -69,7 +72,7 @@ figure names the run and the commit that made it (final_03: the flow at
 | Routing, DRC and LVS | no violation | none: the router's seven passes ended at 0, routing, DRC and LVS pass | `signoff run` (final_04), 60c1b11 |
 | Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops (ordered by clock arrival), 680 excepted D pins checked | `scripts/scan_flush.py` (final_04), 60c1b11 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | sign-off of final_03, 6ca0b09 |
-| Sign-off | SIGNOFF PASS | not signed off: structure fails on 29 tree dummy loads left disconnected (the flow now removes them); slack, electrical and clocks open (in `signoff/pending`); routing, DRC, LVS, IR, gatesim and every logic check pass | `signoff run` (final_04), 60c1b11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl fails (20 registers' next states, 2,987 unmatched, pose_ready; cause not found, final_03 passed it), structure on 29 tree dummy loads left disconnected (the flow now removes them), record against final_03's figures; slack, electrical and clocks open (in `signoff/pending`); routing, DRC, LVS, IR and gatesim (24 of 24) pass | `signoff run` (final_04), 60c1b11 |
 
 ## Building
 
