@@ -205,6 +205,21 @@ netlist. Whether the flow changed logic after the tree step (the trim, the
 link delay chain, the repair) or the check reads this netlist differently was
 not settled in this session.
 
+A comparison of final_04's netlist with final_03's, which passed the check,
+was started in Yosys (the kit's TT Liberty read for cell functions, the ICG
+and SRAM cells as black boxes, both netlists flattened, ``async2sync``, then
+``equiv_make``, ``equiv_simple -undef`` on the register D, RESETN and SETN
+pins and the outputs, and ``equiv_status``). With every same-named wire taken
+as a cut point it proved 18,651 of 18,994 points, every output and 14,470 of
+14,474 register pins among them, and left 339 pins of combinational cells
+(repair swaps inputs of such cells) and the D pins of
+``u_sched.u_request.a_slot_q[3]``, ``a_mask_q[1]``, ``u_coord.last_cell[0]``
+and ``u_coord.u_setup.s2_right[15]`` unproven. That run assumes the same-named
+internal nets equal without proving them, so it is no proof. A stricter run,
+with only the registers and ports as cut points, left ``pose_ready`` unproven
+among its first 600 points and was stopped for time. The question stays
+open.
+
 The structure failure is the flow's: the trim disconnects the tree's dummy
 loads, and the step before global routing removed disconnected cells whose
 master starts with BUF, INV or ICG, so 29 CKINVDC dummy loads stayed in the
