@@ -216,9 +216,11 @@ as a cut point it proved 18,651 of 18,994 points, every output and 14,470 of
 ``u_sched.u_request.a_slot_q[3]``, ``a_mask_q[1]``, ``u_coord.last_cell[0]``
 and ``u_coord.u_setup.s2_right[15]`` unproven. That run assumes the same-named
 internal nets equal without proving them, so it is no proof. A stricter run,
-with only the registers and ports as cut points, left ``pose_ready`` unproven
-among its first 600 points and was stopped for time. The question stays
-open.
+with only the registers and ports as cut points, left ``pose_ready`` and
+``u_coord.last_cell[0]`` unproven among its first 2,010 points and was stopped
+for time. In both netlists ``last_cell[0]``'s D pin is wired straight to
+``u_coord.cell_count[0]``'s output, so that comparison's failures are its own
+and say nothing about the netlist. The question stays open.
 
 The structure failure is the flow's: the trim disconnects the tree's dummy
 loads, and the step before global routing removed disconnected cells whose
