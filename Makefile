@@ -102,8 +102,11 @@ views:
 	python3 scripts/link_skew.py --odb $(FINAL_ODB) --spef $(PARASITICS) --out $(VIEWS)/link_skew --threads $(VIEW_THREADS) || status=1; \
 	exit $$status
 
-# Post-route repair: one ECO round (flow/eco.tcl) on FLOW_VARIANT's routed database, timed with the parasitics
-# that sign-off extracted from its final database, written as the variant FLOW_VARIANT-eco and carried to GDS
+# Post-route repair: one ECO round on FLOW_VARIANT's routed database, timed with the parasitics that sign-off
+# extracted from its final database, written as the variant FLOW_VARIANT-eco and carried to GDS. flow/eco.tcl
+# repairs and legalizes; flow/eco_route.tcl then routes only the nets that the repair rewired, holding every other
+# net's wiring as it was. A routing attempt that a held net blocks releases that net and starts again from the
+# repair's checkpoint, up to three attempts.
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/wrp/$(ECO_VARIANT)
 ECO_CORES ?= 14
@@ -117,6 +120,13 @@ eco:
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) WRP_ECO_SPEF=$(abspath $(PARASITICS)) \
 		RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	for attempt in 1 2 3; do \
+		released=$$(cat $(ECO_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l); \
+		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) \
+			RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt run && break; \
+		test $$attempt -lt 3 && test $$(cat $(ECO_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l) -gt $$released || exit 1; \
+		echo "eco: attempt $$attempt blocked by held nets, starting again from the checkpoint"; \
+	done
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) do-finish do-gds
 
 # The project's own sign-off scripts, for the targets that the sign-off command does not measure

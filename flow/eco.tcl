@@ -1,7 +1,9 @@
 # Post-route repair: one ECO round on the routed database, timed with the parasitics that sign-off extracted
 # from it. It repairs slew, setup and hold as the stages after the tree and after global routing do, moves
-# only the new and changed cells, rewires only their nets and reroutes them, and writes 5_route.odb of this
-# variant for the final stage. WRP_ECO_SPEF names the folder with SS.spef and FF.spef.
+# only the new and changed cells, and takes the wires off every net on them or with changed pins, which it
+# routes globally. The edited database is written as 5_4_eco_edit.odb with those nets listed in
+# 5_4_eco_nets.txt, and eco_route.tcl routes them in detail. WRP_ECO_SPEF names the folder with SS.spef and
+# FF.spef.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -20,7 +22,27 @@ proc eco_report {when} {
 }
 eco_report before
 
-# What each instance is and where it stands, and the nets on its pins, to find what the repair changes
+proc net_terminals {block} {
+  set terminals {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set terminals [$net getName] [lsort $pins]
+  }
+  return $terminals
+}
+
+# What each instance is and where it stands, and the nets on its pins, to find what the repair changes.
+# The pins of each net are kept too, because a pin swap changes the nets of a cell that does not move.
+set terminals_before [net_terminals $block]
 set before {}
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -80,6 +102,7 @@ set_dont_use $delay_cells
 foreach inst $held_flops {
   $inst setDoNotTouch 1
 }
+eco_report after
 
 # Legalize the new and resized cells around the others, which are locked where they stand
 set status {}
@@ -98,7 +121,7 @@ dict for {name placed} $status {
 }
 check_placement -verbose
 
-# Rewire every net on a new, resized, moved or removed instance
+# Rewire every net on a new, resized, moved or removed instance, and every net whose pins changed
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -129,6 +152,14 @@ dict for {name info} $before {
     }
   }
 }
+set terminals [net_terminals $block]
+set reconnected 0
+dict for {name pins} $terminals {
+  if {![dict exists $touched $name] && (![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $pins)} {
+    dict set touched $name 1
+    incr reconnected
+  }
+}
 set rewired 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -137,27 +168,30 @@ foreach name [dict keys $touched] {
     incr rewired
   }
 }
-utl::report "ECO: $changed instances new or changed, $removed removed, $rewired nets rewired"
+utl::report "ECO: $changed instances new or changed, $removed removed, $reconnected more nets with changed pins, $rewired nets rewired"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing as the flow's stage runs it, with antenna repair
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
+# List any other net of two or more pins that has no wire. The global router takes the wires off the
+# nets that it reroutes around the new ones (two on final_03).
+set unwired 0
+dict for {name pins} $terminals {
+  if {[llength $pins] >= 2 && ![dict exists $touched $name] && [[$block findNet $name] getWire] eq "NULL"} {
+    dict set touched $name 1
+    incr unwired
+  }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO: design has unrouted nets"
+utl::report "ECO: $unwired more nets without wires after global routing"
+
+# Checkpoint for the routing step
+write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+set list [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+set listed 0
+foreach name [lsort [dict keys $touched]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $list $name
+    incr listed
+  }
 }
-
-# Filler cells back, supply pins tied
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+close $list
+utl::report "ECO: $listed nets listed for routing"
