@@ -72,6 +72,7 @@ set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set large_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set gates 0
 set gate_buffers 0
+set spread_gates 0
 dict for {name inst} $tree_cells {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -93,10 +94,38 @@ dict for {name inst} $tree_cells {
       incr gate_buffers
     }
   }
-  set registers [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
-  $inst swapMaster [expr {$registers > 14 ? $large_gate_master : $gate_master}]
+  # Stand the gate at the centre of its registers' box. Placement may pull a split gate's registers apart
+  # after the split: in final_04 one copy stood beside six of its twelve registers and 38 um from the other
+  # six, whose clock slew read 72.8 ps at TT.
+  set xs {}
+  set ys {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      incr registers
+    }
+  }
+  if {$registers} {
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    $inst setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
+    set span [expr {($x_max - $x_min + $y_max - $y_min) / double([$block getDbUnitsPerMicron])}]
+    if {$span > 30} {
+      incr spread_gates
+    }
+  } else {
+    set span 0
+  }
+  # The larger gate for more than 14 registers, or for registers spread over more than 30 um
+  $inst swapMaster [expr {$registers > 14 || $span > 30 ? $large_gate_master : $gate_master}]
   incr gates
 }
+utl::report "Clock tree trim: $spread_gates gates drive registers spread over more than 30 um"
 
 # Take out the delay buffers
 set delay_buffers 0
