@@ -138,3 +138,41 @@ bounds in ``scripts/clock_tree.py`` now 20 to 100 ps. No stage count meets
 both the 420 ps lane target and hold at FF with this tree: that needs a
 smaller mean register arrival or a shorter path from the launch flops to their
 pins.
+
+Gate placement
+--------------
+
+final_04's one clock-slew miss at sign-off (72.8 ps at TT) was the gate copy
+``u_coord.u_setup.u_left_gate.u_icg_split14``, which stood beside six of its
+twelve registers and 38 um from the other six: the split places each copy
+among its registers before global placement, and placement then pulls them
+apart. The trim now stands every gate at the centre of its registers' box and
+gives the ICGx5 to a gate whose registers spread over more than 30 um (93 of
+596 gates in this trial). Trial f5t took final_03's placement through the tree
+step with that change (6 threads), judged with placement parasitics at SS
+(``scripts/clock_tree.py --estimate``) and TT (clock pin slew, an ad hoc STA
+script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - core_clk skew
+     - Insertion
+     - Slew, left_word[159] / [60] (TT)
+     - Clock pins over 50 ps (TT)
+   * - final_04
+     - 70.5 ps
+     - 341.9 ps
+     - 49.0 / 36.6 ps
+     - 13
+   * - f5t, gates centred
+     - 65.7 ps
+     - 337.1 ps
+     - 29.6 / 42.3 ps
+     - 8
+
+The worst clock pin at TT with placement parasitics is a fabric-clock register
+(``u_fetch.cache_wdata[70]``, 76.1 ps) in both, a tree that the trim leaves as
+built; final_04's extracted sign-off run did not flag it. The lane clocks and
+the link lead did not move.

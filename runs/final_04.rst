@@ -220,7 +220,36 @@ with only the registers and ports as cut points, left ``pose_ready`` and
 ``u_coord.last_cell[0]`` unproven among its first 2,010 points and was stopped
 for time. In both netlists ``last_cell[0]``'s D pin is wired straight to
 ``u_coord.cell_count[0]``'s output, so that comparison's failures are its own
-and say nothing about the netlist. The question stays open.
+and say nothing about the netlist.
+
+The same sign-off run settles the question. Its ``equiv`` check proved
+final_04's netlist equal to the synthesized netlist, every one of 14,480
+registers' next states, clocks and resets, 106 outputs and 2,874 SRAM inputs,
+and that synthesized netlist is byte for byte the one that final_03's netlist
+was proved equal to, and which the rtl check then passed against the RTL.
+final_04's netlist is therefore the same machine as final_03's, and the rtl
+check gave two verdicts on it.
+
+A simulation of both final netlists agrees (an ad hoc script, not kept). With the same random state in
+every same-named register (scan_en and scan_mode at 0) and the kit's Liberty
+functions for every cell, 4,096 random vectors gave the same next state for
+all 14,480 registers, the same value on all 122 outputs, on every SRAM input
+pin and on every clock gate's enable, and the same reset and set inputs. The
+same comparison, against a copy of final_04's netlist in which one NAND2 was
+made an AND2, reported the registers behind that gate.
+
+The rtl check was then run again on the same database, alone
+(``signoff run signoff/wrp.toml -D variant=f4 --only rtl -j 2``):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 928 s
+           note: not a full proof: 59 of 47040 compare points rest on 20000 random cycles (u_filter_b.blend_sum[11], ...
+
+The same check on the same files therefore failed in the whole run (3,355 s,
+at ``-j 13``, beside the other checks) and passed alone in 928 s. The
+failure is not the layout's. The cause inside the check was not looked for,
+since the check is the sign-off command's.
 
 The structure failure is the flow's: the trim disconnects the tree's dummy
 loads, and the step before global routing removed disconnected cells whose
