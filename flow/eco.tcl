@@ -72,7 +72,7 @@ foreach pin [all_registers -clock_pins] {
   set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
   if {$driver eq ""} continue
   set cell [get_cells -of_objects $driver]
-  set inst [$block findInst [get_full_name $cell]]
+  set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
   if {[dict exists $larger $master] && ![dict exists $upsized [$inst getName]]} {
     utl::report "ECO: [get_full_name $pin] clock slew [format %.1f [get_property $pin slew_max]] ps, [$inst getName] $master to [dict get $larger $master]"

@@ -243,4 +243,4 @@ it.
      - none, 863 mm
      - 0 router violations after seven passes (second route); routing, DRC and LVS pass
      - 85,756 cells, 58.4% of the core
-     - SIGNOFF FAIL: rtl (cause not found), structure (29 disconnected dummy loads, flow fixed), record; slack, electrical, clocks open; clock tree 94.2/372.1 ps
+     - SIGNOFF FAIL: rtl (the same check passed when run again alone), structure (29 disconnected dummy loads, flow fixed), record; slack, electrical, clocks open; clock tree 94.2/372.1 ps
