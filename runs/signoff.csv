@@ -1,16 +1,16 @@
 name,figure,value
 wrp,bench_band_cycles,35174
-wrp,cell_area_um2,13528.1
+wrp,cell_area_um2,13046.7
 wrp,core_area_um2,39508.8
 wrp,die_area_um2,41292.4
 wrp,excepted_endpoints,2464
 wrp,exceptions,17
-wrp,hold_slack_ns,-0.149098
+wrp,hold_slack_ns,-0.027053
 wrp,max_delays_ns,0.8417
 wrp,multicycles,-1
 wrp,period_ns,0.8417
-wrp,power_mw,166.794
-wrp,setup_slack_ns,-0.047411
+wrp,power_mw,158.298
+wrp,setup_slack_ns,-0.030731
 wrp,synth_cells,78408
 wrp,timed_endpoints,63153
-wrp,wire_length_um,703380
+wrp,wire_length_um,697800
