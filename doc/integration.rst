@@ -8,11 +8,13 @@ forwarded DDR lanes. The behavior at every port and register is in the
 Helsingor-WRP interface, and the derivation of the sizes and margins is in
 the Helsingor-WRP specification.
 
-Every figure on this page comes from run final_03: its routed database
-(variant ``f3``, the flow at commit 8d8f52b), the sign-off run on that
-database, and the views and reports that ``make views FLOW_VARIANT=f3`` wrote
-from both. That run is not signed off (see
-`Open items`_), so the views serve trial integration only.
+Every figure on this page comes from release 1.0 (``make signoff`` at commit
+0e968d7, variant base-eco), unless it names another run. That run is
+``make signoff`` in a fresh clone of the commit: the routed database of
+variant ``base``, the post-route ECO that repaired it into variant
+``base-eco``, the sign-off run on ``base-eco``, and the views and reports
+that ``make views`` and the own scripts wrote from both. The run is not
+signed off (see `Open items`_), so the views serve trial integration only.
 
 Views
 -----
@@ -49,12 +51,12 @@ it after the sign-off command. Views are build products and are not committed.
      - data-to-clock offsets of every lane wire at SS and FF (see `Link`_)
 
 The LEF is 255.744 × 161.46 um. It holds 588 signal pins, each on its
-designed edge and layers (north 445 on M5 and M7, west 120 and east 23 on M4
-and M6), one obstruction over the whole block on each of M1 to M9 and the
-implant layers, and the supply pins VDD (12 stripes) and VSS (13 stripes) on
-M9, 1.6 um wide at a 20 um pitch. M8 and M9 are obstructed because the
-block's power mesh occupies them, so you connect to the block on M9 only at
-its supply pins.
+designed edge (north 445 on M5, west 120 and east 23 on M4), one obstruction
+over the whole block on each of M1 to M9 and the implant layers, and the
+supply pins VDD (31 stripes) and VSS (32 stripes) on M9. The stripes are
+2.0 um wide, and VDD and VSS alternate every 4 um. M8 and M9 are obstructed
+because the block's power mesh occupies them, so you connect to the block on
+M9 only at its supply pins.
 
 The timing models are written from a copy of the ``func`` constraints that
 leaves out ``set_driving_cell``, so that no arc includes the driving cell of
@@ -81,11 +83,12 @@ LEF pins against their edges and layers, the obstructions on M1 to M7 and the
 supply pins on M9, the voltage of each model, that each lane clock is timed
 from ``core_clk``, that a clock-to-output arc is slowest at SS and fastest at
 FF, and that each SDC reads without a warning in a fresh OpenSTA session that
-has only the SS cell libraries, ``wrp.v`` and the SDC. For final_03 the check
-passed, and the arc from ``core_clk`` to ``lnk_d0[0]`` at 5.76 fF read 198.1
-ps at SS, 141.3 ps at TT and 109.3 ps at FF (rising output). Given a LEF with
-VDD moved to M8, a TT model copied from SS and a ``func`` SDC with one
-reference register misspelled, the check failed on each of the three.
+has only the SS cell libraries, ``wrp.v`` and the SDC. For release 1.0 the
+check passed, and the arc from ``core_clk`` to ``lnk_d0[0]`` at 5.76 fF read
+366.4 ps at SS, 256.3 ps at TT and 193.1 ps at FF (rising output). On the
+views of final_01, given a LEF with VDD moved to M8, a TT model copied from
+SS and a ``func`` SDC with one reference register misspelled, the check
+failed on each of the three.
 
 Ports and edges
 ---------------
@@ -108,19 +111,19 @@ the interface's section "Ports".
      - ``axi_*`` (313), ``pose_*`` (130), ``fab_clk``, ``fab_rst_n``
      - ``fab_clk``
      - 445
-     - M5, M7
+     - M5
    * - west
      - ``reg_*`` (83), ``scan_*`` (34), ``reg_clk``, ``scan_clk``,
        ``reg_rst_n``
      - ``reg_clk``, ``scan_clk``
      - 120
-     - M4, M6
+     - M4
    * - east
      - ``lnk_clk0`` to ``lnk_clk2``, ``lnk_d0`` to ``lnk_d2`` (18),
        ``core_clk``, ``core_rst_n``
      - ``core_clk``
      - 23
-     - M4, M6
+     - M4
 
 Clocks
 ------
@@ -158,10 +161,12 @@ The clock trees inside the block are built and propagated. The chip's tree
 must deliver each clock to the block's pin early enough that the block's
 registers are clocked together with the chip registers that they talk to,
 that is, balanced to the insertion below. These are the figures that the
-timing models of final_03 carry (the early and late clock tree path of a
+timing models of release 1.0 carry (the early and late clock tree path of a
 rising edge), from the clock pin without a driving cell. The early end of
-``core_clk`` is the link's own leaf, which leads the tree on purpose (see
-`Link`_); the block's registers that talk to the chip are at the late end.
+``core_clk`` is the link's own leaf, which leads the mean register arrival by
+64.2 ps on purpose (see `Link`_). The block's registers that talk to the chip
+sit within 14 ps of the mean arrival of their clock's registers at SS, and
+the port budgets count from that mean (see `Port budgets`_).
 
 .. list-table::
    :header-rows: 1
@@ -171,20 +176,21 @@ rising edge), from the clock pin without a driving cell. The early end of
      - TT, ps
      - FF, ps
    * - ``core_clk``
-     - 72.1 to 413.7
-     - 55.2 to 327.5
-     - 45.8 to 281.0
+     - 233.7 to 344.1
+     - 166.0 to 277.7
+     - 127.0 to 243.3
    * - ``fab_clk``
-     - 209.1 to 256.1
-     - 163.2 to 201.9
-     - 138.1 to 173.0
+     - 214.5 to 259.2
+     - 167.4 to 204.3
+     - 141.8 to 175.1
    * - ``reg_clk``
-     - 114.9 to 128.6
-     - 89.0 to 99.9
-     - 74.8 to 84.4
+     - 114.5 to 128.3
+     - 88.6 to 99.7
+     - 74.5 to 84.3
 
 The specification's targets are 350 ps of insertion and 80 ps of skew on
-``core_clk`` at SS, which final_03 misses (see `Open items`_).
+``core_clk`` at SS. Measured from the port through its BUFx4 and with the
+5% derates, release 1.0 misses both narrowly (see `Open items`_).
 
 Setup uncertainty is 25 ps on ``core_clk`` and the lane clocks, and 3% of the
 period on the others. Hold uncertainty is 8 ps. Every crossing between
@@ -241,10 +247,10 @@ at the mean arrival of that clock's registers.
 In ``func`` the scan inputs carry nothing and are given 30% of a
 ``core_clk`` period, which asks nothing of the chip. The mean register
 arrivals that the budgets count from, with the BUFx4 in front of the clock
-port, are written at the head of each SDC. For final_03 they were
-``core_clk`` 371.2 ps at SS and 248.8 ps at FF, ``fab_clk`` 236.6 ps and
-154.2 ps, ``reg_clk`` 124.6 ps and 80.7 ps, and ``scan_clk`` 613.0 ps and
-386.2 ps.
+port, are written at the head of each SDC. For release 1.0 they were
+``core_clk`` 304.2 ps at SS and 209.3 ps at FF, ``fab_clk`` 240.0 ps and
+156.5 ps, ``reg_clk`` 124.2 ps and 80.3 ps, and ``scan_clk`` 544.6 ps and
+348.2 ps.
 
 Fabric requirements
 -------------------
@@ -271,9 +277,10 @@ up to 180 fab cycles (225 ns), and the lens case keeps its deadline up to 376
 fab cycles (471 ns) and its warp within 36,000 core cycles up to 158 fab
 cycles (198 ns). These are the reference model's figures, and the
 specification's section "Tolerated fabric round trip" derives them. The
-testbench's ``workload`` run measured 35,182 core cycles a band at a 125 ns
-round trip. The fabric requirement for a chip is therefore 225 ns, and the
-throughput limit of the meshes that the chip uses.
+testbench's ``workload`` run in the sign-off of release 1.0 measured 35,174
+core cycles a band at a 125 ns round trip. The fabric requirement for a chip
+is therefore 225 ns, and the throughput limit of the meshes that the chip
+uses.
 
 Link
 ----
@@ -296,7 +303,7 @@ The block places every data edge within ±40 ps of its lane clock's edge at
 the pins, at SS and FF. ``scripts/link_skew.py`` measures every data wire
 against its lane clock, for each pairing of data and clock edges, with the
 extracted parasitics that sign-off read, and ends with a PASS or FAIL line.
-For final_03 it gave PASS:
+For release 1.0 it gave PASS:
 
 .. list-table::
    :header-rows: 1
@@ -307,33 +314,33 @@ For final_03 it gave PASS:
      - Lane clock insertion, SS
      - Lane clock insertion, FF
    * - 0
-     - −20.4 to +19.8 ps
+     - −20.5 to +19.8 ps
      - −9.9 to +9.6 ps
-     - 177.6 to 210.1 ps
-     - 99.8 to 116.3 ps
+     - 331.1 to 386.8 ps
+     - 177.0 to 204.3 ps
    * - 1
-     - −19.9 to +20.0 ps
-     - −9.2 to +9.8 ps
-     - 176.8 to 209.1 ps
-     - 98.8 to 115.0 ps
+     - −19.4 to +20.2 ps
+     - −9.0 to +10.0 ps
+     - 329.9 to 385.3 ps
+     - 175.8 to 202.9 ps
    * - 2
-     - −20.2 to +20.7 ps
-     - −9.8 to +9.9 ps
-     - 177.2 to 209.6 ps
-     - 99.5 to 116.0 ps
+     - −19.7 to +20.8 ps
+     - −9.4 to +10.0 ps
+     - 330.4 to 386.1 ps
+     - 176.6 to 203.9 ps
 
-The lane clocks lie within 1.0 ps of each other at SS and 1.2 ps at FF. The
+The lane clocks lie within 1.5 ps of each other at SS and at FF. The
 offsets include the 5% derates and leave out the clock uncertainty. With the
 25 ps setup uncertainty that the constraints add on top, data minus clock may
-be at most +15 ps at SS, so the latest SS offsets of final_03 (up to +20.7 ps)
-are the lane output setup miss listed in `Open items`_. The insertion counts
-from the ``core_clk`` edge at its port, through the BUFx4 that the
-constraints place in front of the port, and runs from early to late with the
-derates. The specification's target for it is 420 ps at SS, which
-final_03 meets. Any difference in length between a lane's data and clock
+be at most +15 ps at SS, so the latest SS offsets of release 1.0 (up to
++20.8 ps) are the lane output setup miss listed in `Open items`_. The
+insertion counts from the ``core_clk`` edge at its port, through the BUFx4
+that the constraints place in front of the port, and runs from early to late
+with the derates. The specification's target for it is 420 ps at SS, which
+release 1.0 meets. Any difference in length between a lane's data and clock
 routes in the chip comes out of the PHY's margin.
 
-Given a SPEF in which 50 fF had been added to the pin node of ``lnk_d0[0]``,
+Given final_01's SPEF with 50 fF added to the pin node of ``lnk_d0[0]``,
 the script failed at SS with +157.3 ps on that wire. It also fails when a
 database or a corner's SPEF is missing.
 
@@ -402,8 +409,8 @@ are asserted. Shift is timed at 100 MHz by the ``shift`` SDC.
 
 The chains are stitched by the flow after global placement and ordered by
 clock arrival once the tree is built, so their order is that of the final
-netlist. ``scripts/scan_flush.py`` traced them in ``wrp.v`` of final_03 and
-shifted a pattern through all 16 (16 of 16 pass).
+netlist. ``scripts/scan_flush.py`` traced them in ``wrp.v`` of release 1.0
+and shifted a pattern through all 16 (16 of 16 pass).
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +438,9 @@ shifted a pattern through all 16 (16 of 16 pass).
 
 Every chain passes its data through uninverted from ``scan_in`` to
 ``scan_out`` (an even count of inverting scan flops). A load takes 1,044
-shift cycles (10.44 us at 100 MHz). In final_03 the ``shift`` mode still has
-hold misses at the lane pins and at one chain head (see `Open items`_).
+shift cycles (10.44 us at 100 MHz). In release 1.0 the ``shift`` mode still
+has hold misses at the AXI and lane output pins and at one chain head (see
+`Open items`_).
 
 Power
 -----
@@ -440,81 +448,101 @@ Power
 The block has one supply pair, VDD and VSS, on the M9 stripes of the LEF.
 Signal routing uses M1 to M7, and M8 and M9 carry power from the top. The grid
 is designed for supply bumps on M9 at a 40 um pitch in a checkerboard of VDD
-and VSS, 24 positions over the core (12 of each). Sign-off feeds each rail
-at those positions, each as a 16 um pad on the nearest M9 stripe of its rail
-(36 points a rail). A chip grid that feeds the M9 pins through anything else
-adds its own drop, which must fit inside the 0.5% of the 3% limit that the
-block's grid holds in reserve.
+and VSS, 28 positions over the core (14 of each). Sign-off feeds each rail
+at those positions, each as a 16 um pad on the M9 stripes of its rail under
+it (78 points for VDD and 84 for VSS). A chip grid that feeds the M9 pins
+through anything else adds its own drop, which must fit inside the 0.5% of
+the 3% limit that the block's grid holds in reserve.
 
-The sign-off run of final_03 computed power at TT only, on the activity of
+The sign-off run of release 1.0 computed power at TT only, on the activity of
 the testbench's ``workload`` run (``under_ns=412``, 104.5 us of simulated
 time), with every pin annotated. Power at SS and FF was not computed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, final_03, TT
+   * - Figure, release 1.0, TT
      - Value
    * - total power
-     - 166.8 mW
+     - 158.3 mW
    * - of which macros
      - 128.6 mW (estimate)
    * - of which the clock network
-     - 22.0 mW
+     - 13.5 mW
    * - leakage
-     - 2.9 mW
+     - 2.8 mW
    * - static IR drop, VDD
-     - 2.63% (18.4 mV), at the cache bank
+     - 2.60% (18.2 mV), at the cache bank
        ``u_xbar.g_bank[9].u_bank.u_macro`` (217.7, 126.5 um)
    * - static IR drop, VSS
-     - 2.56% (17.9 mV), at the cache bank
-       ``u_xbar.g_bank[1].u_bank.u_macro`` (29.7, 126.1 um)
+     - 2.52% (17.7 mV), at the output FIFO bank
+       ``u_ofifo.g_bank[0].u_bank.u_macro`` (249.4, 18.7 um)
 
-The macro figures are estimates, because the SRAMs have typical-only views.
-The specification gives 1.2 mW for each 128 × 64 macro, 2.0 mW for each 256
+The macro figures are estimates, because the SRAMs have typical-only views,
+and so are the total power and the IR drop, which include them. The
+specification gives 1.2 mW for each 128 × 64 macro, 2.0 mW for each 256
 × 64 and 2.5 mW for each 64 × 256 at full rate (29.8 mW for the 20 macros),
-and the grid is sized for the measured 167 mW (the specification, Power
-grid), which keeps the drop of final_03 inside 3% on both rails.
+and the grid is sized for 166 mW (the specification, Power grid), which
+keeps the drop of release 1.0 inside 3% on both rails.
 
 Open items
 ----------
 
-These items fail in final_03 and stand in ``signoff/pending``, each with its
-cause.
+The release run (``signoff run --release`` at commit 181b2eb, on the same
+database) gave SIGNOFF FAIL: 26 checks passed, and rtl, slack and clocks
+failed. These items stand in ``signoff/pending``, each with its cause.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Figure in final_03
+     - Figure in release 1.0
    * - setup
-     - −47.4 ps at SS in ``func`` on 128 endpoints (launches behind clock
-       gates, captured on the register tree), lane outputs −5.7 ps on 18 of
-       93 output checks
+     - −30.7 ps at SS in ``func`` on 25 of 31,405 endpoints (TNS −0.22 ns),
+       worst the tag table's ``l2_match_q[52]`` into ``reads_out_q[8]``. The
+       ECO had repaired setup to +0.3 ps with the parasitics extracted before
+       it, which lack the new wires of the 480 nets that it rerouted. Lane
+       outputs miss by 5.8 ps on 18 of 93 output checks
    * - hold
-     - −5.6 ps at FF in ``func`` on 7 endpoints; in ``shift``, −149.1 ps at
-       SS on the lane pins (the link leaf leads the mean scan_clk arrival) and
-       −0.3 ps at TT on one chain head
-   * - slew
-     - 20 pins over 320 ps at SS, worst 327.8 ps
+     - met in ``func`` at every corner. In ``shift``, output hold −27.1 ps at
+       FF on 59 of 112 outputs, −17.2 ps at TT on 14 and −0.8 ps at SS on 1,
+       worst ``axi_rready`` (AXI, pose and lane outputs, whose registers are
+       clocked ahead of the mean ``scan_clk`` arrival that the budgets count
+       from), and −5.4 ps at TT and −7.2 ps at FF on one chain head
+       (``scan_in[4]``)
    * - clock slew
-     - 63.2 ps at TT against 60 ps on 2 of 14,480 sinks
+     - 63.9 ps at TT against 60 ps on 2 of 14,480 sinks, one ``fab_clk`` leaf
    * - clock tree
-     - ``core_clk`` skew 127.3 ps against 80 ps, insertion 437.4 ps against
-       350 ps (SS, with the port's BUFx4); lane clocks 209.1 to 210.1 ps meet
-       420 ps
-   * - utilization
-     - 59.6% routed against 56% ± 3
+     - ``core_clk`` skew 81.4 ps against 80 ps, insertion 364.4 ps against
+       350 ps (``scripts/clock_tree.py`` at SS on the flow's extraction, with
+       the port's BUFx4). Lane clocks 385.3 to 386.8 ps meet 420 ps
+   * - rtl
+     - failed in the release run and passed in ``make signoff``'s run on the
+       same files, a fault of the check (a ``tool:`` row). The equiv check
+       proves the final netlist equal to the synthesized netlist, and
+       ``scripts/rtl_cosim.py`` runs the RTL and this netlist in lockstep
+       with no mismatch over 16,703 core cycles
 
-Routing, DRC, LVS, IR drop and the gate-level bench pass in final_03.
+Routing, DRC, LVS, IR drop, data slew and capacitance, the gate-level bench,
+the equivalence check, mutants and coverage pass in release 1.0, and so do
+the own scan, four-state, utilization (58.4%) and SLVT share (12.4%)
+scripts.
 
 What was run
 ------------
 
-The views and reports on this page were written by ``make views
-FLOW_VARIANT=f3 VIEW_THREADS=3`` with ``SIGNOFF_OUT`` at the sign-off run of
-final_03. The scan chain table comes from ``scripts/scan_flush.py`` on the
-same netlist. The clock tree, power, IR and open items come from the sign-off
-report of final_03 and from the record of that run (runs/final_03.rst). The views were not read
-into a chip-level flow, and no chip-level timing or IR analysis was run.
+The views and reports on this page were written by one ``make signoff`` in a
+fresh clone of commit 0e968d7. It ran sign-off's parasitics check on the
+routed database of ``base``, the post-route ECO into ``base-eco``, the whole
+sign-off command on ``base-eco``, ``make views FLOW_VARIANT=base-eco`` with
+its default two threads a model, and the own scripts, and it ended with
+exit status 2 on the sign-off verdict and the clock tree script. The stages
+before the ECO came from a first attempt of the same run at commit 6cbe081,
+whose flow files equal those at 0e968d7, and which stopped in the ECO (the
+record of release 1.0). The sign-off command's lock check had no locked
+limits to compare with in the clone, so it did not apply. The scan chain
+table comes from ``scripts/scan_flush.py`` on the same netlist, and the clock
+tree, power, IR and open items from the sign-off report and the own scripts
+of that run. The views were not read into a chip-level flow, and no
+chip-level timing or IR analysis was run.

@@ -3,9 +3,9 @@ Runs
 
 Each run that decided something has a record here. Figures are at SS 0.63 V
 100 C in func with placement parasitics unless the record says otherwise.
-``signoff.csv`` is generated: ``signoff run --record`` wrote it from final_03's
-sign-off run, and the sign-off command's record check compares later runs with
-it.
+``signoff.csv`` is generated: ``signoff run --record`` wrote it from release
+1.0's database (runs/release_1_0.rst), and the sign-off command's record check
+compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +244,12 @@ it.
      - 0 router violations after seven passes (second route); routing, DRC and LVS pass
      - 85,756 cells, 58.4% of the core
      - SIGNOFF FAIL: rtl (the same check passed when run again alone), structure (29 disconnected dummy loads, flow fixed), record; slack, electrical, clocks open; clock tree 94.2/372.1 ps
+   * - release_1_0
+     - make signoff from a clean clone (gates centred in the tree step, post-route ECO with its own reroute); release sign-off run, recorded
+     - -30.7 at SS, extracted
+     - -224 at SS, extracted
+     - func met at every corner; shift outputs -27.1 at FF, scan_in[4] -7.2 at FF
+     - none, 865 mm
+     - 0 router violations after four passes, 0 after the ECO's reroute; routing, DRC and LVS pass
+     - 85,885 cells, 58.4% of the core
+     - release run SIGNOFF FAIL (26 pass; rtl, a tool row, slack and clocks); make signoff run: rtl passed; clock tree 81.4/364.4 ps; link skew -20.5 to +20.8 ps

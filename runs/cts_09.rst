@@ -1,5 +1,5 @@
 cts_09: trimming the core_clk tree on final_02's placement
-=========================================================
+==========================================================
 
 Each trial took cts_07's ctO database (final_02's placement and tree, no
 repair), changed the core_clk tree by script and was measured with

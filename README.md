@@ -8,71 +8,67 @@ pose and pupil position extrapolated to the band's emission time, and sends
 the pixels to the display PHY over three DDR lanes. It is one flat block,
 `wrp`, in ASAP7 at 1188 MHz, with 20 SRAM macros.
 
-![Routed layout of final_03](runs/final_03.png)
+![Routed layout of release 1.0](runs/release_1_0.png)
 
-The picture is the routed database of run final_03 (runs/final_03.rst): the
-twelve tile-cache banks along the north edge, the basis and band-mesh
+The picture is the routed database of release 1.0 (runs/release_1_0.rst):
+the twelve tile-cache banks along the north edge, the basis and band-mesh
 memories along the south edge and the output FIFO at the east edge (slate),
 the red, green and blue bilinear filters' registers under their own banks,
 and the link (amber) at the east edge beside its pins.
 
 ## State
 
-The block is not signed off. The RTL of every unit, its bench, the fence's
-Murphi models, the specification and the flow to GDS are in place. The third
-full pass, final_03, went from synthesis through the clock tree (scan chains
-ordered by clock arrival), repair after the tree and after global routing,
-detailed routing to no violation, extraction and the GDS, and had a whole
-sign-off run in func and shift at SS, TT and FF (runs/final_03.rst). Routing,
-DRC, LVS, IR drop, the gate-level bench and every logic check pass; slack,
-electrical and clocks stay open, each in `signoff/pending` with its figure and
-cause, as do the own clock-tree and utilization targets. The post-route ECO
-stage (`make eco`, part of `make signoff`) repaired final_03's routed database
-to +0.02 ps of setup and -7.0 ps of hold with sign-off's parasitics, but its
-reroute (a whole-design pass, 6,444 violations after the first) did not finish
-in this session, so no figure below comes from it.
+Release 1.0 is commit 181b2eb. Its database was built by one `make signoff`
+in a fresh clone (the flow at 0e968d7, whose flow files 181b2eb keeps; the
+run was resumed once after a fix to the ECO step, runs/release_1_0.rst) and
+judged by `signoff run signoff/wrp.toml --release` at 181b2eb.
 
-The fourth pass, final_04, took final_03's placement through a trimmed
-core_clk tree (runs/cts_09, runs/final_04): the clock gates drive their own
-registers, the builder's gate buffers, delay buffers and dummy loads come out,
-and the link leaf is delayed to a lead of about 50 ps for the lane pins' hold
-in shift. It routed to no violation in seven passes and had a whole sign-off
-run. Against final_03, setup at SS went from -47.4 to -35.0 ps, func hold
-from -5.6 to -1.0 ps, the shift output hold from -149.1 ps at SS to -13.2 ps
-at FF, the clock tree from 127.3/437.4 ps to 94.2/372.1 ps, and utilization
-from 59.6% to 58.4%, inside its target. Its sign-off verdict is SIGNOFF FAIL: the
-check of the final netlist against the RTL failed (20 registers' next states
-differ and 2,987 are unmatched, where final_03 passed; the gate-level bench
-passes on the same netlist, and the cause is not found), the structure check
-failed on 29 tree dummy loads that the flow left disconnected, which the flow
-now removes, and the post-route ECO did not run on it. The targets below are final_04's where
-it was measured. Each
-figure names the run and the commit that made it (final_03: the flow at
-8d8f52b; the bench figures at the commit given).
+**The block is not signed off.** The release run ended in SIGNOFF FAIL (26 passed; failed: rtl, slack, clocks).
+Setup at SS misses by 30.7 ps on 25 endpoints, hold in shift by up to
+27.1 ps at FF on the register-port, fabric and lane outputs and 7.2 ps on one
+scan input, and clock slew by 3.9 ps at TT on two fabric-clock sinks. Each
+stands in `signoff/pending` with its figure and cause, and so does the clock
+tree, which misses its own targets by 1.4 ps of skew and 14.4 ps of
+insertion. The check of the final netlist against the RTL passed on this
+database in `make signoff`'s run and failed in the release run on the same
+files. It stands in `signoff/pending` as a `tool:` row, and the own
+`scripts/rtl_cosim.py` (the RTL and the final netlist in lockstep) stands in
+for it and passes. Everything else that the
+sign-off command judges passes: the bench and its mutants and coverage, the
+gate-level bench, the equivalence of the final netlist with the synthesized
+netlist and with the RTL, crossings, structure, routing, DRC, LVS, data slew
+and capacitance, IR drop, power and the constraints' checks. The hand-off
+views are built from this database (doc/integration.rst).
+
+Each figure below names its run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Band throughput `band_cycles` | at most 36,000 core cycles | 35,174 | bench `test=workload`, sign-off of final_02, ced951a |
+| Band throughput `band_cycles` | at most 36,000 core cycles | 35,174 | bench `test=workload` in the release sign-off, 181b2eb |
 | First coordinate to first FIFO write | at most 15 core cycles | 15 (LATENCY register) | bench `test=workload`, ced951a |
 | Tile beats a band, lens case | none | 19,703 (model: 19,703) | bench `test=workload`, ced951a |
 | Tolerated fabric round trip, lens case, 64 entries | specification: 376 fab cycles (model) | exact at 330 fab cycles, band late at 450 | bench `test=workload`, `test=fabric_over` |
-| Bench | every run passes | 18 of 18 on the RTL; 24 of 24 gate-level items | sign-off of final_03, 6ca0b09 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; 4 survivors listed in tb/README.rst | sign-off of final_03, 6ca0b09 |
+| Bench | every run passes | 18 of 18 on the RTL; 24 of 24 gate-level items | release sign-off, 181b2eb |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; 4 survivors listed in tb/README.rst | release sign-off, 181b2eb |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | release sign-off, 181b2eb |
 | Fence models | no violation, under 5 minutes a run | 19 runs pass | `make model`, d11ca4d |
-| Cells | about 48,000 (estimate) | 78,052 synthesised, 64,052 without buffers, inverters and ties | synth_03 |
+| Cells | about 48,000 (estimate) | 78,408 synthesized, 71,651 logic cells | release sign-off, 181b2eb |
 | TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | the specification, Table size |
-| Die outline | at most 41,300 um2 | 255.744 x 161.46 um (41,292 um2) | final_03, 8d8f52b |
-| Utilization | 56% +- 3 | 58.4% routed | `scripts/utilization.py` (final_04), 60c1b11 |
-| SLVT share | at most 32% of cells | 12.4% of 85,756 cells | `scripts/vt_share.py` (final_04), 60c1b11 |
-| core_clk skew and insertion | 80 ps, 350 ps | 94.2 ps, 372.1 ps (extracted, SS) | `scripts/clock_tree.py` (final_04), 60c1b11 |
-| Lane clocks | 420 ps, 150 ps between lanes | 385.2 to 386.8 ps, 1.6 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (final_04), 60c1b11 |
-| Setup, every mode and corner | met | -35.0 ps at SS in func, 58 endpoints, TNS -0.58 ns; lane outputs -5.3 ps | `signoff run` (final_04), 60c1b11 |
-| Hold, every mode and corner | met | func -1.0 ps at FF on 1 endpoint; shift: outputs -13.2 ps at FF on 47 of 112 (met at SS), one chain head -7.0 ps at FF | `signoff run` (final_04), 60c1b11 |
-| Static IR drop | 3% a rail | VDD 2.60%, VSS 2.52% | `signoff run` (final_04), 60c1b11 |
-| Routing, DRC and LVS | no violation | none: the router's seven passes ended at 0, routing, DRC and LVS pass | `signoff run` (final_04), 60c1b11 |
-| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops (ordered by clock arrival), 680 excepted D pins checked | `scripts/scan_flush.py` (final_04), 60c1b11 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | sign-off of final_03, 6ca0b09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl fails (20 registers' next states, 2,987 unmatched, pose_ready; cause not found, final_03 passed it), structure on 29 tree dummy loads left disconnected (the flow now removes them), record against final_03's figures; slack, electrical and clocks open (in `signoff/pending`); routing, DRC, LVS, IR and gatesim (24 of 24) pass | `signoff run` (final_04), 60c1b11 |
+| Die outline | at most 41,300 um2 | 255.744 x 161.46 um (41,292 um2) | release sign-off, 181b2eb |
+| Utilization | 56% +- 3 | 58.4% routed | `scripts/utilization.py` (release), 0e968d7 |
+| SLVT share | at most 32% of cells | 12.4% of 85,885 cells | `scripts/vt_share.py` (release), 0e968d7 |
+| core_clk skew and insertion | 80 ps, 350 ps | 81.4 ps, 364.4 ps (extracted, SS) | `scripts/clock_tree.py` (release), 0e968d7 |
+| Lane clocks | 420 ps, 150 ps between lanes | 385.3 to 386.8 ps, 1.5 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (release), 0e968d7 |
+| Lane data to lane clock at the pins | +-40 ps at SS and FF | -20.5 to +20.8 ps at SS, -9.9 to +10.0 ps at FF | `scripts/link_skew.py` (release views), 0e968d7 |
+| Setup, every mode and corner | met | -30.7 ps at SS in func on 25 endpoints, TNS -0.22 ns; lane outputs -5.8 ps on 18 of 93 | release sign-off, 181b2eb |
+| Hold, every mode and corner | met | func met at every corner; shift: outputs -27.1 ps at FF on 59 of 112, -17.2 ps at TT, -0.8 ps at SS; scan_in[4] -7.2 ps at FF | release sign-off, 181b2eb |
+| Slew and capacitance | Liberty and 320 ps | met | release sign-off, 181b2eb |
+| Clock slew | 60 ps | 63.9 ps at TT on 2 of 14,480 sinks | release sign-off, 181b2eb |
+| Static IR drop | 3% a rail | VDD 2.60%, VSS 2.52% | release sign-off, 181b2eb |
+| Power | none (TT, bench workload) | 158.3 mW | release sign-off, 181b2eb |
+| Routing, DRC and LVS | no violation | none: routing, DRC and LVS pass | release sign-off, 181b2eb |
+| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops, 680 excepted D pins checked | `scripts/scan_flush.py` (release), 0e968d7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; rtl (a tool row: it passed on the same database in the run before), slack and clocks fail | `signoff run --release`, 181b2eb |
 
 ## Building
 
@@ -126,35 +122,32 @@ of the surviving mutants found; the `late` run now covers it).
 ## Open items
 
 The items that fail stand in `signoff/pending`, each with its figure from
-final_03 and its cause:
+release 1.0 and its cause:
 
-- Setup at SS, -47.4 ps on 128 endpoints: a launch behind a clock gate and its
-  two buffer levels, captured on the register tree, which the clock tree puts
-  up to 100 ps apart. The lane outputs miss setup by 5.7 ps.
-- Hold: -5.6 ps at FF on 7 endpoints in func; in shift, one chain head
-  (-0.3 ps at TT) and the lane pins (-149.1 ps at SS). The lane pins lead the
-  mean scan_clk arrival because the link leaf leads the tree on purpose, so that
-  the lane clocks reach their pins inside 420 ps; sign-off counts shift ports
-  from the mean and refused a reference at the link leaf. Counting from the
-  mean (final_02), a reference at the link leaf (refused by the sdc check) and
-  a longer link leaf (the second leaf buffer, lead 312 ps) have each been
-  tried; the lead can shrink to what shift hold needs only once the tree meets
-  its insertion target.
-- Slew: 20 pins up to 8 ps over 320 ps at SS, and clock slew 63.2 ps at TT on
-  two sinks of one leaf.
-- The clock tree: skew 127.3 ps and insertion 437.4 ps against 80 and 350.
-  Fifteen trials (runs/cts_07.rst, runs/cts_08.rst) have not met them; cts_08
-  locates the rest in the register tree's two balancing delay buffers (80 ps),
-  its level-3 branches (61 ps apart) and the two buffer levels behind every
-  clock gate, which the next tree takes out.
-- Utilization 59.6% against 56% +- 3; the clock gates' buffer levels hold
-  514 um2 of it (about 1.3 points).
+- Setup at SS, -30.7 ps on 25 endpoints, worst in the tag table
+  (`l2_match_q[52]` to `reads_out_q[8]`). The post-route ECO repaired that
+  path to +0.3 ps with the parasitics extracted before it, which cannot hold
+  the wires of the nets that it rewires; once those were routed and extracted
+  the path read -30.7 ps again. The lane outputs miss setup by 5.8 ps.
+- Hold in shift: the register-port, fabric and lane outputs by up to
+  27.1 ps at FF (timed from the mean scan_clk arrival), and the chain head on
+  `scan_in[4]` by 7.2 ps. Func hold is met at every corner.
+- Clock slew 63.9 ps at TT on two fabric-clock sinks behind one gate's buffer,
+  which the ECO upsized; the wire to the two sinks sets the slew.
+- The clock tree's own targets (`clock_tree` in `signoff/pending`, below in the
+  targets table): three different attempts (the builder's settings, cts_07;
+  buffer and gate changes, cts_08; the trim, cts_09 and final_04) have not
+  met both skew and insertion, and the row keeps the best figure.
 
-The post-route ECO, which repairs setup, hold and slew with sign-off's own
-parasitics, is in `make signoff`; on final_03's database its repair reached
-+0.02 ps of setup and -7.0 ps of hold before the reroute, which has not finished. The
-four mutants that survive the bench are listed, with the argument for each, in
-tb/README.rst.
+- The check of the final netlist against the RTL (`rtl`, a `tool:` row): the
+  sign-off command gave two verdicts on one database twice, on final_04's and
+  on release 1.0's, failing with the same 20 registers and unpartnered names
+  each time, while its equiv check proved the final netlist equal to the
+  synthesized netlist. `scripts/rtl_cosim.py` stands in for it. A run in
+  which the check passes reports the row as stale.
+
+The four mutants that survive the bench are listed, with the argument for
+each, in tb/README.rst.
 
 The sign-off command judges everything it measures. The project's own
 scripts, run by `make signoff` after it, cover the rest: `scripts/scan_flush.py`
@@ -163,5 +156,9 @@ scripts, run by `make signoff` after it, cover the rest: `scripts/scan_flush.py`
 unknown after reset), `scripts/clock_tree.py` (core_clk skew and insertion,
 lane-clock insertion, lane-to-lane skew and the link leaf's lead),
 `scripts/link_skew.py` (the per-lane data-to-clock report at SS and FF,
-written with the hand-off views),
-`scripts/vt_share.py` and `scripts/utilization.py`.
+written with the hand-off views), `scripts/vt_share.py` and
+`scripts/utilization.py`. `scripts/rtl_cosim.py` simulates the RTL and a final
+netlist side by side in Icarus under the same stimulus (configuration,
+memory-like AXI reads, pose samples and register traffic), comparing every
+output but `scan_out` and every SRAM input; it is run by hand
+(`python3 scripts/rtl_cosim.py NETLIST --work FOLDER`).
