@@ -25,7 +25,7 @@ judged by `signoff run signoff/wrp.toml --release` at 181b2eb.
 
 **The block is not signed off.** The release run ended in SIGNOFF FAIL (26 passed; failed: rtl, slack, clocks).
 Setup at SS misses by 30.7 ps on 25 endpoints, hold in shift by up to
-27.1 ps at FF on the register-port, fabric and lane outputs and 7.2 ps on one
+27.1 ps at FF on the AXI, pose and lane outputs and 7.2 ps on one
 scan input, and clock slew by 3.9 ps at TT on two fabric-clock sinks. Each
 stands in `signoff/pending` with its figure and cause, and so does the clock
 tree, which misses its own targets by 1.4 ps of skew and 14.4 ps of
@@ -33,10 +33,10 @@ insertion. The check of the final netlist against the RTL passed on this
 database in `make signoff`'s run and failed in the release run on the same
 files. It stands in `signoff/pending` as a `tool:` row, and the own
 `scripts/rtl_cosim.py` (the RTL and the final netlist in lockstep) stands in
-for it and passes. Everything else that the
-sign-off command judges passes: the bench and its mutants and coverage, the
+for it and passes. The tool row was added after the release run (33e9a77).
+Everything else that the sign-off command judges passes: the bench and its mutants and coverage, the
 gate-level bench, the equivalence of the final netlist with the synthesized
-netlist and with the RTL, crossings, structure, routing, DRC, LVS, data slew
+netlist, crossings, structure, routing, DRC, LVS, data slew
 and capacitance, IR drop, power and the constraints' checks. The hand-off
 views are built from this database (doc/integration.rst).
 
