@@ -101,7 +101,7 @@ set core_receivers [get_pins {
 
 # Shift never captures these D pins: scan_en holds every scan flop on SI, and what a synchronizer's first
 # stage takes reaches only such D pins. Skip hold to them in this mode only, because scan_clk reaches the core
-# tree about 40 ps after the fabric tree and 270 ps after the reg tree, and the library times D hold whatever
-# SE holds. Hold to SI pins, clock gates and ports stays timed. scripts/scan_flush.py checks both facts on the
+# tree about 270 ps after the reg tree (and about 40 ps after the fabric tree until the post-route ECO delays
+# the fabric root's scan input), and the library times D hold whatever SE holds. Hold to SI pins, clock gates and ports stays timed. scripts/scan_flush.py checks both facts on the
 # final netlist, and shifts every chain with SE watched at these flops while the functional inputs toggle.
 set_false_path -hold -to $core_receivers

@@ -1,9 +1,11 @@
 # Post-route repair: one ECO round on the routed database, timed with the parasitics that sign-off extracted
-# from it. It repairs slew, setup and hold as the stages after the tree and after global routing do, moves
-# only the new and changed cells, and takes the wires off every net on them or with changed pins, which it
-# routes globally. The edited database is written as 5_4_eco_edit.odb with those nets listed in
-# 5_4_eco_nets.txt, and eco_route.tcl routes them in detail. WRP_ECO_SPEF names the folder with SS.spef and
-# FF.spef.
+# from it and with estimates for the nets that it changes. It splits clock nets whose far sinks miss slew,
+# balances the scan clock at the fabric root, delays the chain heads on the register port tree, and repairs
+# slew, setup and hold as the stages after the tree and after global routing do. It moves only the new and
+# resized cells, and takes the wires off every net on them or with changed pins (a cell swapped to another
+# flavor of one layout keeps its place and wires), which it routes globally. The edited database is written
+# as 5_4_eco_edit.odb with those nets listed in 5_4_eco_nets.txt, and eco_route.tcl routes them in detail.
+# WRP_ECO_SPEF names the folder with SS.spef and FF.spef.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -59,7 +61,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Clock slew at the sinks: sign-off holds it to 60 ps at TT. A leaf's slew is mostly its wire's, which SS
 # slows little (final_02: 66.5 ps at TT on u_fetch.cache_wdata[70] and a neighbour, and no sink over 71.6 ps at
@@ -82,6 +83,97 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::report "ECO: [dict size $upsized] clock drivers upsized for slew"
 
+# A sink whose driver is already the largest buffer of that ladder and still reads more than 55 ps at SS is
+# too far from it along its wire (release 1.0: u_fetch.cache_wdata[70] and [202], 63.9 ps at TT behind a
+# BUFx16f). Such sinks of one driver get a BUFx8 of their own at their centre, which takes the long wire off
+# them. Clock gates' leaves over 55 ps at SS (17 in release 1.0) stay as they are: they pass at TT, where
+# sign-off holds the slew, and a buffer behind a gate would add a stage to its registers' insertion.
+set far {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 55.0} continue
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set master [[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] getName]
+  if {$master eq "BUFx16f_ASAP7_75t_SL"} {
+    dict lappend far [get_full_name $driver] $pin
+  }
+}
+set split 0
+dict for {driver pins} $far {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+  utl::report "ECO: [llength $pins] sinks of $driver over 55 ps at SS, [get_full_name [lindex $pins 0]] worst; BUFx8 at [format {%.1f %.1f} $x $y]"
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_SL] 0] -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_slew_split_$split -net_name eco_slew_split_net_$split
+  incr split
+}
+utl::report "ECO: $split clock nets split for slew"
+
+# From here on, a net that an edit creates or changes is timed with an estimate of its wire. With sign-off's
+# parasitics read and no estimate declared, the resizer times such a net with no wire at all (EST-0027: the
+# platform has no wire load model): release 1.0's repair read +0.3 ps after it, and -30.7 ps once the 480
+# nets that it rewired were routed and extracted. Declaring placement as the source makes the resizer estimate
+# each net that it changes from the Steiner tree of its pins with rc.tcl's layer values, while every other net
+# keeps sign-off's parasitics.
+est::set_parasitics_src placement
+eco_report "with estimates for changed nets"
+
+# Scan clock at the fabric root. cts_pre.tcl repeats scan_clk from its west pin to each root's mux, and the
+# fabric mux, beside the fab_clk pin, is the nearer: release 1.0 has scan_clk at its input 46 ps before the
+# core mux's at FF (91.7 against 137.5 ps). In shift the fabric registers then run that far ahead of the core
+# registers, and the fabric's outputs missed hold against the mean scan_clk arrival (axi_rready -27.1 ps at
+# FF). One HB4xp67 (42 ps at FF there) ahead of the mux's scan_clk input balances the two roots. It lies on no
+# functional path, because the mux passes fab_clk while scan_mode is low.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+set scan_pin [get_pins u_fab_mux.u_mux/A1]
+if {![string match scan_clk* [get_full_name [get_nets -of_objects $scan_pin]]] && ![string match eco_scan_balance* [get_full_name [get_nets -of_objects $scan_pin]]]} {
+  utl::error FLW 1 "ECO: u_fab_mux.u_mux/A1 is not on the scan_clk repeater net ([get_full_name [get_nets -of_objects $scan_pin]])"
+}
+set dbu [$block getDbUnitsPerMicron]
+set scan_driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $scan_pin] -filter "direction == output"] 0]
+if {![string match eco_scan_balance* [get_full_name [get_cells -of_objects $scan_driver]]]} {
+  lassign [[sta::sta_to_db_inst [get_cells u_fab_mux.u_mux]] getLocation] x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0] -load_pins $scan_pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_scan_balance -net_name eco_scan_balance_net
+  utl::report "ECO: HB4xp67 ahead of u_fab_mux.u_mux/A1"
+} else {
+  utl::report "ECO: the fabric root's scan input is balanced already"
+}
+
+# Chain heads on the register port tree. scan_clk reaches that tree first (it has a clock of its own in the
+# shift constraints), and a scan input that feeds its first flop directly missed hold there (scan_in[4] into
+# u_regs.regs[221], -7.2 ps at FF, with 207 ps of setup slack at SS in func). Each such head gets an HB2xp67.
+# Heads on the other trees keep their paths: one has only 22 ps of setup at SS in func.
+set reg_clock [get_clocks -quiet reg_clk]
+if {[llength $reg_clock] != 1} {
+  utl::error FLW 2 "ECO: the constraints define no clock reg_clk"
+}
+set reg_cells {}
+foreach cell [all_registers -clock $reg_clock -cells] {
+  dict set reg_cells [get_full_name $cell] 1
+}
+set heads 0
+foreach net [get_nets -quiet scan_chain_*_head] {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1 || ![dict exists $reg_cells [get_full_name [get_cells -of_objects [lindex $loads 0]]]]} continue
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_head_delay_$heads -net_name eco_head_delay_net_$heads
+  utl::report "ECO: HB2xp67 ahead of [get_full_name [lindex $loads 0]]"
+  incr heads
+}
+set_dont_use $delay_cells
+utl::report "ECO: $heads chain heads on the register port tree delayed"
+
 # Design rules, setup, then hold. The link flops stay held for design and setup repair, and are released
 # for hold repair alone, which only adds buffers ahead of loads (the tree step says why).
 set held_flops {}
@@ -91,6 +183,8 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design_helper
+# Setup is repaired to 5 ps over zero, for what the estimate of a changed net leaves out
+set ::env(SETUP_SLACK_MARGIN) 5
 repair_timing_helper -setup
 foreach inst $held_flops {
   $inst setDoNotTouch 0
@@ -104,11 +198,39 @@ foreach inst $held_flops {
 }
 eco_report after
 
+# Whether two masters have one layout: the same outline and the same pin shapes on every layer. Cells of one
+# function and size in the three threshold-voltage flavors do, so a flavor swap keeps the cell where it stands
+# and every wire on it valid. Trial eco_01 rewired all 659 nets on changed cells, 109 of the 159 resized ones
+# flavor swaps, and the new wires took back most of what the repair had gained (ECO +0.7 ps, extracted -27.5 ps).
+set layouts {}
+proc master_layout {name} {
+  global layouts
+  if {![dict exists $layouts $name]} {
+    set master [[ord::get_db] findMaster $name]
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      set shapes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          lappend shapes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend pins [list [$mterm getName] [lsort $shapes]]
+    }
+    dict set layouts $name [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins]]
+  }
+  return [dict get $layouts $name]
+}
+proc same_layout {old new} {
+  return [expr {$old eq $new || [master_layout $old] eq [master_layout $new]}]
+}
+
 # Legalize the new and resized cells around the others, which are locked where they stand
 set status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [same_layout [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
     dict set status $name [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -124,6 +246,7 @@ check_placement -verbose
 # Rewire every net on a new, resized, moved or removed instance, and every net whose pins changed
 set touched {}
 set changed 0
+set flavored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -131,8 +254,14 @@ foreach inst [$block getInsts] {
   }
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location orient nets
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
-      continue
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      if {$master eq [[$inst getMaster] getName]} {
+        continue
+      }
+      if {[same_layout $master [[$inst getMaster] getName]]} {
+        incr flavored
+        continue
+      }
     }
   }
   incr changed
@@ -168,9 +297,19 @@ foreach name [dict keys $touched] {
     incr rewired
   }
 }
-utl::report "ECO: $changed instances new or changed, $removed removed, $reconnected more nets with changed pins, $rewired nets rewired"
+utl::report "ECO: $changed instances new or changed, $flavored swapped to another flavor in place and left wired, $removed removed, $reconnected more nets with changed pins, $rewired nets rewired"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Route globally once more, the whole design with the flow's layer adjustments, for the guides of the rewired
+# nets. An incremental global route opened before the repair stopped it once the resizer estimated changed
+# nets (GRT-0703 in trial eco_01), and the global-routing estimate could not serve on a database whose other
+# nets have only detailed wires (RSZ-0074).
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # List any other net of two or more pins that has no wire. The global router takes the wires off the
 # nets that it reroutes around the new ones (two on final_03).

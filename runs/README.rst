@@ -253,3 +253,21 @@ compares later runs with it.
      - 0 router violations after four passes, 0 after the ECO's reroute; routing, DRC and LVS pass
      - 85,885 cells, 58.4% of the core
      - release run SIGNOFF FAIL (26 pass; rtl, a tool row, slack and clocks); make signoff run: rtl passed; clock tree 81.4/364.4 ps; link skew -20.5 to +20.8 ps
+   * - eco_01
+     - post-route ECO trial on release 1.0's routed database: estimates for changed nets, scan clock balanced at the fabric root, chain head delay, slew split; sign-off parasitics, slack, clocks, electrical
+     - -27.5 at SS, extracted
+     - -107 at SS, extracted
+     - shift: only the 21 lane pins, -20.7 at FF
+     - 
+     - 0 router violations after the ECO's reroute (850 nets)
+     - 
+     - clock slew met; clock tree 79.3/365.9 ps; the ECO's own +0.7 ps lost on rewired nets
+   * - eco_02
+     - eco_01 with flavor swaps left wired (385 nets rewired, not 659); sign-off parasitics, slack, clocks, electrical, structure, crossings, equiv and LVS
+     - -21.5 at SS, extracted
+     - -159 at SS, extracted
+     - shift: only the 21 lane pins, -20.7 at FF
+     - 
+     - 0 router violations after the ECO's reroute (577 nets)
+     - 
+     - adopted in flow/eco.tcl; clock slew met; clock tree 79.7/364.0 ps; a second ECO round is next
