@@ -16,6 +16,14 @@ variant ``base``, the post-route ECO that repaired it into variant
 that ``make views`` and the own scripts wrote from both. The run is not
 signed off (see `Open items`_), so the views serve trial integration only.
 
+Release 1.1 (commit bc84e51, one uninterrupted ``make signoff`` from an empty
+build folder, runs/release_1_1.rst) rebuilt the same database: the same
+placement, the same sign-off figures (its record check passed all 17) and the
+same own-script and link-report lines, so every figure here holds for it. The
+post-route ECO changed after release 1.1; its trials on this routed database
+(runs/eco_01.rst, runs/eco_02.rst) are not a release, and the views here do
+not come from them.
+
 Views
 -----
 

@@ -253,6 +253,15 @@ compares later runs with it.
      - 0 router violations after four passes, 0 after the ECO's reroute; routing, DRC and LVS pass
      - 85,885 cells, 58.4% of the core
      - release run SIGNOFF FAIL (26 pass; rtl, a tool row, slack and clocks); make signoff run: rtl passed; clock tree 81.4/364.4 ps; link skew -20.5 to +20.8 ps
+   * - release_1_1
+     - one uninterrupted make signoff from an empty build at bc84e51 (release 1.0's flow and record); release sign-off run
+     - -30.7 at SS, extracted
+     - -224 at SS, extracted
+     - func met at every corner; shift outputs -27.1 at FF, scan_in[4] -7.2 at FF
+     - none
+     - routing, DRC and LVS pass
+     - 85,885 cells, 58.4% of the core
+     - release 1.0's database again (same placement checksum and figures; record passes); make signoff run SIGNOFF OPEN (27 pass; slack, clocks open; rtl passed); release run SIGNOFF FAIL (27 pass; slack and clocks, no open item admitted; rtl passed)
    * - eco_01
      - post-route ECO trial on release 1.0's routed database: estimates for changed nets, scan clock balanced at the fabric root, chain head delay, slew split; sign-off parasitics, slack, clocks, electrical
      - -27.5 at SS, extracted
