@@ -272,11 +272,11 @@ compares later runs with it.
      - 
      - clock slew met; clock tree 79.3/365.9 ps; the ECO's own +0.7 ps lost on rewired nets
    * - eco_02
-     - eco_01 with flavor swaps left wired (385 nets rewired, not 659); sign-off parasitics, slack, clocks, electrical, structure, crossings, equiv and LVS
+     - eco_01 with flavor swaps left wired (385 nets rewired, not 659); sign-off parasitics, slack, clocks, electrical, structure, crossings, equiv, routing, DRC and LVS
      - -21.5 at SS, extracted
      - -159 at SS, extracted
      - shift: only the 21 lane pins, -20.7 at FF
      - 
-     - 0 router violations after the ECO's reroute (577 nets)
+     - 0 router violations after the ECO's reroute (577 nets); routing, DRC and LVS pass
      - 
      - adopted in flow/eco.tcl; clock slew met; clock tree 79.7/364.0 ps; a second ECO round is next

@@ -45,8 +45,9 @@ structure,crossings,equiv,routing,drc,lvs -j 4`` on the same database::
     PASS  equiv        6 of 6 items passed
     PASS  crossings    14 of 14 items passed
     PASS  lvs          7 of 7 items passed
-
-Its routing and DRC checks had not finished when this record was written.
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PARTIAL wrp (not signed off): 6 passed
 
 ``scripts/clock_tree.py`` on the flow's extraction::
 
