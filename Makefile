@@ -24,11 +24,48 @@ test:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
 
+# Stage reuse. The flow's make judges a stage by file dates, and a fresh checkout dates every source after the
+# build folder that it finds, so every stage would run again. The key is a hash of the content of everything
+# that the stages to the final database read: the RTL and design.json, flow/ but for the ECO scripts and the
+# drawing script, the functional SDC that placement's timing report reads, the installed flow's scripts and
+# platform, the tools' versions, and the thread counts and settings that are passed to the stages. make
+# signoff writes it beside the final database. A later run whose inputs give the same key dates every file of
+# that variant anew, which the flow's make then takes as up to date; any other key is removed, and every stage
+# runs. The ECO, the sign-off runs, the views and the own scripts always run.
+FLOW_KEY_FILE = $(FLOW_RESULTS)/flow.key
+FLOW_KEY_SOURCES = design.json constraints/wrp_func.sdc $(sort $(filter-out flow/eco.tcl flow/eco_route.tcl \
+	flow/layout_image.py,$(shell find rtl flow -type f ! -path '*__pycache__*')))
+flow_key = $(shell { for f in $(FLOW_KEY_SOURCES); do echo "== $$f"; cat $$f; done; \
+	find $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -type f | LC_ALL=C sort | xargs cat; \
+	echo '$(FLOW_CORES) $(ROUTE_CORES) $(FLOW_DONT_USE) $(FLOW_LATE) $(FLOW_ARGS)'; \
+	openroad -version; yosys -V; } | sha256sum | cut -c1-24)
+
+.PHONY: flow-key flow-reuse
+
+flow-key:
+	@echo $(flow_key)
+
+flow-reuse:
+	@key=$(flow_key); \
+	if test -s $(FLOW_RESULTS)/6_final.odb && test "$$(cat $(FLOW_KEY_FILE) 2>/dev/null)" = "$$key"; then \
+		echo "flow: $(FLOW_VARIANT)'s stages to the final database were built from inputs of this content (key $$key), and are reused"; \
+		touch $(FLOW_WORK)/reuse.stamp; \
+		for dir in results logs reports objects; do \
+			test ! -d $(FLOW_WORK)/$$dir/asap7/wrp/$(FLOW_VARIANT) || \
+				find $(FLOW_WORK)/$$dir/asap7/wrp/$(FLOW_VARIANT) -exec touch -h -r $(FLOW_WORK)/reuse.stamp {} +; \
+		done; \
+	else \
+		rm -f $(FLOW_KEY_FILE); \
+	fi
+
+synth: flow-reuse
+
 # Place without the setup repair, as far as the landing checks need; they judge constraints,
 # taps and the floorplan, not slack
 LANDING_PLACED = $(FLOW_RESULTS)/3_place.odb
 
 place-landing:
+	rm -f $(FLOW_KEY_FILE)
 	WRP_SKIP_PLACE_REPAIR=1 $(FLOW_MAKE) synth
 	WRP_SKIP_PLACE_REPAIR=1 $(FLOW_MAKE) floorplan
 	WRP_SKIP_PLACE_REPAIR=1 $(FLOW_MAKE) place
@@ -103,7 +140,7 @@ views:
 	exit $$status
 
 # Post-route repair: one ECO round on FLOW_VARIANT's routed database, timed with the parasitics that sign-off
-# extracted from its final database, written as the variant FLOW_VARIANT-eco and carried to GDS. flow/eco.tcl
+# extracted from its final database, written as the variant ECO_VARIANT and carried to GDS. flow/eco.tcl
 # repairs and legalizes; flow/eco_route.tcl then routes only the nets that the repair rewired, holding every other
 # net's wiring as it was. A routing attempt that a held net blocks releases that net and starts again from the
 # repair's checkpoint, up to three attempts.
@@ -147,9 +184,11 @@ own-checks:
 # scripts. The ECO round is timed with the parasitics that the sign-off command extracts from the routed
 # database (its parasitics check alone), and the whole sign-off then judges the ECO's database, FLOW_VARIANT-eco.
 # The views come after sign-off because their parasitics are the ones that it extracted. Every verdict is given.
+# The key of the stages to the final database is written first (stage reuse, above).
 PRE_ECO_OUT = $(SIGNOFF_OUT)-pre-eco
 
 signoff: final
+	echo $(flow_key) > $(FLOW_KEY_FILE)
 	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(THREADS) --out $(PRE_ECO_OUT)
 	$(MAKE) --no-print-directory eco SIGNOFF_OUT=$(PRE_ECO_OUT)
 	status=0; \

@@ -1,8 +1,9 @@
 # Post-route repair: one ECO round on the routed database, timed with the parasitics that sign-off extracted
-# from it and with estimates for the nets that it changes. It splits clock nets whose far sinks miss slew,
-# balances the scan clock at the fabric root, delays the chain heads on the register port tree, and repairs
-# slew, setup and hold as the stages after the tree and after global routing do. It moves only the new and
-# resized cells, and takes the wires off every net on them or with changed pins (a cell swapped to another
+# from it and with estimates for the nets that it changes. It balances each lane clock pin against its data
+# bits, splits clock nets whose far sinks miss slew, balances the scan clock at the fabric root, delays the
+# chain heads on the register port tree, skews the capture clock of the worst setup paths' registers, and
+# repairs slew, setup and hold as the stages after the tree and after global routing do. It moves only the new
+# and resized cells, and takes the wires off every net on them or with changed pins (a cell swapped to another
 # flavor of one layout keeps its place and wires), which it routes globally. The edited database is written
 # as 5_4_eco_edit.odb with those nets listed in 5_4_eco_nets.txt, and eco_route.tcl routes them in detail.
 # WRP_ECO_SPEF names the folder with SS.spef and FF.spef.
@@ -10,6 +11,37 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+
+# Lane clock pins. Each lane's data bits and its forwarded clock leave through the same three cells (a flop's
+# QN, an inverter, an output buffer), and a data bit that rises is checked at the pins against a lane clock
+# edge that falls. The rise and fall delays of that chain differ by about 20 ps at SS, so trial eco_02 missed
+# output setup by 5.8 ps at SS on the rising bits while their hold kept 11.5 ps. The RVT flavor of each lane
+# clock's output buffer (the same layout, so it stays in place and wired) delays the lane clock by about
+# 8.6 ps at SS; a probe on eco_02's database with sign-off's parasitics read setup +2.8 and hold +2.1 ps at SS,
+# +7.5 and +19.2 ps at FF. It is held from the repair, whose flavor swaps would undo it. The swap is made
+# before anything is timed, so that no incremental update has to follow it.
+set db [ord::get_db]
+foreach n {0 1 2} {
+  set bterm [$block findBTerm lnk_clk$n]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 3 "ECO: no lane clock pin lnk_clk$n"
+  }
+  set driver NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+  if {$master eq "BUFx2_ASAP7_75t_L"} {
+    $driver setDoNotTouch 0
+    $driver swapMaster [$db findMaster BUFx2_ASAP7_75t_R]
+    utl::report "ECO: lnk_clk$n output buffer [$driver getName] BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R"
+  } elseif {$master ne "BUFx2_ASAP7_75t_R"} {
+    utl::error FLW 3 "ECO: lnk_clk$n is driven by [expr {$driver eq "NULL" ? "nothing" : "$master"}], not by the BUFx2 output buffer"
+  }
+  $driver setDoNotTouch 1
+}
 
 # Sign-off's parasitics, slow with SS and fast with FF
 read_spef -corner slow $::env(WRP_ECO_SPEF)/SS.spef
@@ -173,6 +205,91 @@ foreach net [get_nets -quiet scan_chain_*_head] {
 }
 set_dont_use $delay_cells
 utl::report "ECO: $heads chain heads on the register port tree delayed"
+
+# Useful skew at the capture registers of the worst setup paths. The misses that the first repairs left are
+# on the tag table's paths (eco_02: reads_out_q and requested_q, -21.5 to -4.3 ps at SS), launched from the
+# tag registers behind their clock gates, the core tree's latest sinks, and captured on the register tree
+# about 10 to 50 ps earlier; the resizer's repair of such a path read +0.7 ps and the wires routed for the nets
+# that it changed gave 22 ps back. A BUFx2 ahead of a capture register's clock pin (about 25 ps at SS) moves
+# its setup window with no change to the data wires. A register takes one only where a setup path ends on it,
+# the paths that it launches keep 3 ps after losing the same 25 ps, its data input has 25 ps of hold at every
+# corner (the buffer takes about 12 at FF, and a hold buffer there would slow the setup path too) and its scan
+# inputs 5 ps (hold repair below mends those on their own paths), and its clock stays at least 3 ps before
+# the latest register clock of core_clk, so that the tree's skew and insertion do not grow.
+set skew_delay 25.0
+# Every delay is computed afresh first. After the clock edits above, the timer's incremental update left a
+# required time unset at a register behind the split clock net (u_fetch.cache_wdata[70]/D, whose setup slack
+# then read -1097 ps, its whole arrival); after a full update it read +323 ps.
+sta::delays_invalid
+set core_clock [get_clocks -quiet core_clk]
+if {[llength $core_clock] != 1} {
+  utl::error FLW 4 "ECO: the constraints define no clock core_clk"
+}
+set latest 0.0
+foreach pin [all_registers -clock $core_clock -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > $latest} {
+    set latest $arrival
+  }
+}
+proc worst_of {pins property} {
+  set worst INF
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value ne "INF" && $value ne "" && ($worst eq "INF" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set candidates {}
+foreach cell [all_registers -clock $core_clock -cells -edge_triggered] {
+  if {![regexp {^(SDFH|DFFH)} [get_property $cell ref_name]]} continue
+  set setup [worst_of [get_pins -quiet [get_full_name $cell]/D] slack_max]
+  if {$setup eq "INF" || $setup >= 0.0} continue
+  lappend candidates [list $setup [get_full_name $cell]]
+}
+set skewed 0
+foreach candidate [lsort -real -index 0 $candidates] {
+  lassign $candidate setup name
+  set cell [get_cells $name]
+  set clock_pin [get_pins $name/CLK]
+  set launch [worst_of [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+  set hold [worst_of [get_pins $name/D] slack_min]
+  set scan_hold [worst_of [get_pins -of_objects $cell -filter "direction == input && name != CLK && name != D"] slack_min]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set verdict ""
+  if {$launch ne "INF" && $launch - $skew_delay < 3.0} {
+    set verdict "launch side [format %.1f $launch] ps"
+  } elseif {$hold ne "INF" && $hold < 25.0} {
+    set verdict "hold [format %.1f $hold] ps"
+  } elseif {$scan_hold ne "INF" && $scan_hold < 5.0} {
+    set verdict "scan input hold [format %.1f $scan_hold] ps"
+  } elseif {$arrival + $skew_delay > $latest - 3.0} {
+    set verdict "clock at [format %.1f $arrival] ps, latest [format %.1f $latest] ps"
+  }
+  if {$verdict ne ""} {
+    utl::report "ECO: [get_full_name $cell] setup [format %.1f $setup] ps left to the repair ($verdict)"
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0] -load_pins $clock_pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+  set after [worst_of [get_pins $name/D] slack_max]
+  set launch_after [worst_of [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+  utl::report "ECO: BUFx2 ahead of [get_full_name $clock_pin]: setup [format %.1f $setup] to [format %.1f $after] ps, launch side [format %.1f $launch] to [format %.1f $launch_after] ps"
+  incr skewed
+}
+utl::report "ECO: $skewed capture registers skewed"
+
+# The same after the skew buffers; a worst setup slack far below the routed database's would mean a stale
+# timer again, which the repair would chase
+sta::delays_invalid
+eco_report "after the clock edits"
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < -200.0} {
+  utl::error FLW 5 "ECO: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after the clock edits"
+}
 
 # Design rules, setup, then hold. The link flops stay held for design and setup repair, and are released
 # for hold repair alone, which only adds buffers ahead of loads (the tree step says why).
