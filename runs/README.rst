@@ -280,3 +280,12 @@ compares later runs with it.
      - 0 router violations after the ECO's reroute (577 nets); routing, DRC and LVS pass
      - 
      - adopted in flow/eco.tcl; clock slew met; clock tree 79.7/364.0 ps; a second ECO round is next
+   * - eco_03
+     - a second ECO round on eco_02's database (five attempts); probes of the lane clock path and of the tag table's capture registers; the ECO script up to its repair on release 1.0's routed database
+     - -8.6 before the repair (ECO's own timing, estimates for changed nets)
+     - -29 before the repair
+     - lane window at SS +2.8 setup, +2.1 hold in a probe
+     - 
+     - not routed
+     - 
+     - second round stopped by the resizer (signal 11 in the global router, every attempt); lane clock output buffers to RVT and useful skew at 44 capture registers adopted in flow/eco.tcl
