@@ -1,16 +1,16 @@
 name,figure,value
 wrp,bench_band_cycles,35174
-wrp,cell_area_um2,13046.7
+wrp,cell_area_um2,13052.9
 wrp,core_area_um2,39508.8
 wrp,die_area_um2,41292.4
 wrp,excepted_endpoints,2464
 wrp,exceptions,17
-wrp,hold_slack_ns,-0.027053
+wrp,hold_slack_ns,-0.018925
 wrp,max_delays_ns,0.8417
 wrp,multicycles,-1
 wrp,period_ns,0.8417
-wrp,power_mw,158.298
-wrp,setup_slack_ns,-0.030731
+wrp,power_mw,158.364
+wrp,setup_slack_ns,0.000775
 wrp,synth_cells,78408
 wrp,timed_endpoints,63153
-wrp,wire_length_um,697800
+wrp,wire_length_um,697781
