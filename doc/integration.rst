@@ -8,21 +8,25 @@ forwarded DDR lanes. The behavior at every port and register is in the
 Helsingor-WRP interface, and the derivation of the sizes and margins is in
 the Helsingor-WRP specification.
 
-Every figure on this page comes from release 1.0 (``make signoff`` at commit
-0e968d7, variant base-eco), unless it names another run. That run is
-``make signoff`` in a fresh clone of the commit: the routed database of
-variant ``base``, the post-route ECO that repaired it into variant
-``base-eco``, the sign-off run on ``base-eco``, and the views and reports
-that ``make views`` and the own scripts wrote from both. The run is not
-signed off (see `Open items`_), so the views serve trial integration only.
+Every figure on this page comes from release 1.2 (commit 25156d7, variant
+``base-eco``, runs/release_1_2.rst), unless it names another run. Its database
+was built by ``make signoff`` in a fresh clone of commit 043f22b, whose flow
+files are those of 25156d7: the routed database of variant ``base``, reused
+from the build of release 1.1, the post-route ECO that repaired it into
+variant ``base-eco``, the sign-off run on ``base-eco``, and the views and
+reports that ``make views`` and the own scripts wrote from both. The block is
+not signed off (see `Open items`_), so the views serve trial integration only.
 
-Release 1.1 (commit bc84e51, one uninterrupted ``make signoff`` from an empty
-build folder, runs/release_1_1.rst) rebuilt the same database: the same
-placement, the same sign-off figures (its record check passed all 17) and the
-same own-script and link-report lines, so every figure here holds for it. The
-post-route ECO changed after release 1.1; its trials on this routed database
-(runs/eco_01.rst, runs/eco_02.rst) are not a release, and the views here do
-not come from them.
+Release 1.2 differs from releases 1.0 and 1.1 (commit bc84e51,
+runs/release_1_1.rst, which rebuilt release 1.0's database exactly) in the
+post-route ECO alone, because the routed database before the ECO is the same
+one. The ECO of release 1.2 splits the clock net that missed the slew limit,
+balances the scan clock at the fabric root, delays one scan chain head, gives
+each lane clock's output buffer the RVT flavor, which centres the lane data on
+its clock, and clocks 44 capture registers later through a BUFx2 (useful
+skew), 43 of them in the tag table. Setup, the lane outputs and clock slew
+meet in release 1.2, and the lane pins' hold in shift and the ``core_clk``
+insertion remain.
 
 Views
 -----
@@ -91,7 +95,7 @@ LEF pins against their edges and layers, the obstructions on M1 to M7 and the
 supply pins on M9, the voltage of each model, that each lane clock is timed
 from ``core_clk``, that a clock-to-output arc is slowest at SS and fastest at
 FF, and that each SDC reads without a warning in a fresh OpenSTA session that
-has only the SS cell libraries, ``wrp.v`` and the SDC. For release 1.0 the
+has only the SS cell libraries, ``wrp.v`` and the SDC. For release 1.2 the
 check passed, and the arc from ``core_clk`` to ``lnk_d0[0]`` at 5.76 fF read
 366.4 ps at SS, 256.3 ps at TT and 193.1 ps at FF (rising output). On the
 views of final_01, given a LEF with VDD moved to M8, a TT model copied from
@@ -169,12 +173,15 @@ The clock trees inside the block are built and propagated. The chip's tree
 must deliver each clock to the block's pin early enough that the block's
 registers are clocked together with the chip registers that they talk to,
 that is, balanced to the insertion below. These are the figures that the
-timing models of release 1.0 carry (the early and late clock tree path of a
+timing models of release 1.2 carry (the early and late clock tree path of a
 rising edge), from the clock pin without a driving cell. The early end of
 ``core_clk`` is the link's own leaf, which leads the mean register arrival by
-64.2 ps on purpose (see `Link`_). The block's registers that talk to the chip
-sit within 14 ps of the mean arrival of their clock's registers at SS, and
-the port budgets count from that mean (see `Port budgets`_).
+62.7 ps on purpose (see `Link`_). The block's ``core_clk`` and ``reg_clk``
+registers that talk to the chip sit within 15 ps of the mean arrival of their
+clock's registers at SS, and its ``fab_clk`` registers within 37 ps. The
+latest ``fab_clk`` one, ``u_fetch.cache_wdata[202]``, sits behind the
+buffer that the post-route ECO added to meet the clock slew limit. The port
+budgets count from the mean (see `Port budgets`_).
 
 .. list-table::
    :header-rows: 1
@@ -184,13 +191,13 @@ the port budgets count from that mean (see `Port budgets`_).
      - TT, ps
      - FF, ps
    * - ``core_clk``
-     - 233.7 to 344.1
-     - 166.0 to 277.7
-     - 127.0 to 243.3
+     - 233.7 to 341.3
+     - 166.0 to 275.5
+     - 127.0 to 241.4
    * - ``fab_clk``
-     - 214.5 to 259.2
-     - 167.4 to 204.3
-     - 141.8 to 175.1
+     - 214.4 to 277.9
+     - 167.4 to 221.0
+     - 141.8 to 190.1
    * - ``reg_clk``
      - 114.5 to 128.3
      - 88.6 to 99.7
@@ -198,7 +205,8 @@ the port budgets count from that mean (see `Port budgets`_).
 
 The specification's targets are 350 ps of insertion and 80 ps of skew on
 ``core_clk`` at SS. Measured from the port through its BUFx4 and with the
-5% derates, release 1.0 misses both narrowly (see `Open items`_).
+5% derates, release 1.2 meets the skew (78.9 ps) and misses the insertion
+(361.5 ps, see `Open items`_).
 
 Setup uncertainty is 25 ps on ``core_clk`` and the lane clocks, and 3% of the
 period on the others. Hold uncertainty is 8 ps. Every crossing between
@@ -255,10 +263,10 @@ at the mean arrival of that clock's registers.
 In ``func`` the scan inputs carry nothing and are given 30% of a
 ``core_clk`` period, which asks nothing of the chip. The mean register
 arrivals that the budgets count from, with the BUFx4 in front of the clock
-port, are written at the head of each SDC. For release 1.0 they were
-``core_clk`` 304.2 ps at SS and 209.3 ps at FF, ``fab_clk`` 240.0 ps and
-156.5 ps, ``reg_clk`` 124.2 ps and 80.3 ps, and ``scan_clk`` 544.6 ps and
-348.2 ps.
+port, are written at the head of each SDC. For release 1.2 they are
+``core_clk`` 302.8 ps at SS and 208.4 ps at FF, ``fab_clk`` 240.0 ps and
+156.5 ps, ``reg_clk`` 124.2 ps and 80.3 ps, and ``scan_clk`` 550.9 ps and
+351.6 ps.
 
 Fabric requirements
 -------------------
@@ -285,7 +293,7 @@ up to 180 fab cycles (225 ns), and the lens case keeps its deadline up to 376
 fab cycles (471 ns) and its warp within 36,000 core cycles up to 158 fab
 cycles (198 ns). These are the reference model's figures, and the
 specification's section "Tolerated fabric round trip" derives them. The
-testbench's ``workload`` run in the sign-off of release 1.0 measured 35,174
+testbench's ``workload`` run in the sign-off of release 1.2 measured 35,174
 core cycles a band at a 125 ns round trip. The fabric requirement for a chip
 is therefore 225 ns, and the throughput limit of the meshes that the chip
 uses.
@@ -311,7 +319,7 @@ The block places every data edge within ±40 ps of its lane clock's edge at
 the pins, at SS and FF. ``scripts/link_skew.py`` measures every data wire
 against its lane clock, for each pairing of data and clock edges, with the
 extracted parasitics that sign-off read, and ends with a PASS or FAIL line.
-For release 1.0 it gave PASS:
+For release 1.2 it gave PASS:
 
 .. list-table::
    :header-rows: 1
@@ -322,31 +330,33 @@ For release 1.0 it gave PASS:
      - Lane clock insertion, SS
      - Lane clock insertion, FF
    * - 0
-     - −20.5 to +19.8 ps
-     - −9.9 to +9.6 ps
-     - 331.1 to 386.8 ps
-     - 177.0 to 204.3 ps
+     - −29.9 to +11.2 ps
+     - −12.8 to +7.1 ps
+     - 339.6 to 396.3 ps
+     - 179.5 to 207.3 ps
    * - 1
-     - −19.4 to +20.2 ps
-     - −9.0 to +10.0 ps
-     - 329.9 to 385.3 ps
-     - 175.8 to 202.9 ps
+     - −28.9 to +11.7 ps
+     - −11.9 to +7.5 ps
+     - 338.4 to 394.8 ps
+     - 178.3 to 205.8 ps
    * - 2
-     - −19.7 to +20.8 ps
-     - −9.4 to +10.0 ps
-     - 330.4 to 386.1 ps
-     - 176.6 to 203.9 ps
+     - −29.1 to +12.2 ps
+     - −12.4 to +7.4 ps
+     - 338.9 to 395.5 ps
+     - 179.1 to 206.9 ps
 
-The lane clocks lie within 1.5 ps of each other at SS and at FF. The
+The lane clocks lie within 1.6 ps of each other at SS and 1.5 ps at FF. The
 offsets include the 5% derates and leave out the clock uncertainty. With the
-25 ps setup uncertainty that the constraints add on top, data minus clock may
-be at most +15 ps at SS, so the latest SS offsets of release 1.0 (up to
-+20.8 ps) are the lane output setup miss listed in `Open items`_. The
-insertion counts from the ``core_clk`` edge at its port, through the BUFx4
-that the constraints place in front of the port, and runs from early to late
-with the derates. The specification's target for it is 420 ps at SS, which
-release 1.0 meets. Any difference in length between a lane's data and clock
-routes in the chip comes out of the PHY's margin.
+25 ps setup and 8 ps hold uncertainty that the constraints add on top, data
+minus clock must lie between −32 ps and +15 ps. At SS release 1.2 keeps
+2.1 ps to the first (−29.9 ps) and 2.8 ps to the second (+12.2 ps), which are
+the hold and setup slacks that sign-off reports at the lane outputs. The RVT
+output buffers of the lane clocks, which the post-route ECO sets, centre the
+data in this range. The insertion counts from the ``core_clk`` edge at its
+port, through the BUFx4 that the constraints place in front of the port, and
+runs from early to late with the derates. The specification's target for it
+is 420 ps at SS, which release 1.2 meets. Any difference in length between a
+lane's data and clock routes in the chip comes out of the PHY's margin.
 
 Given final_01's SPEF with 50 fF added to the pin node of ``lnk_d0[0]``,
 the script failed at SS with +157.3 ps on that wire. It also fails when a
@@ -417,8 +427,8 @@ are asserted. Shift is timed at 100 MHz by the ``shift`` SDC.
 
 The chains are stitched by the flow after global placement and ordered by
 clock arrival once the tree is built, so their order is that of the final
-netlist. ``scripts/scan_flush.py`` traced them in ``wrp.v`` of release 1.0
-and shifted a pattern through all 16 (16 of 16 pass).
+netlist. ``scripts/scan_flush.py`` traced them in ``wrp.v`` of release 1.2
+and shifted a pattern through all 16 (16 of 16 pass, 14,384 scan flops).
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +456,8 @@ and shifted a pattern through all 16 (16 of 16 pass).
 
 Every chain passes its data through uninverted from ``scan_in`` to
 ``scan_out`` (an even count of inverting scan flops). A load takes 1,044
-shift cycles (10.44 us at 100 MHz). In release 1.0 the ``shift`` mode still
-has hold misses at the AXI and lane output pins and at one chain head (see
-`Open items`_).
+shift cycles (10.44 us at 100 MHz). In release 1.2 the ``shift`` mode still
+misses hold at the 21 lane pins at FF (see `Open items`_).
 
 Power
 -----
@@ -462,17 +471,17 @@ it (78 points for VDD and 84 for VSS). A chip grid that feeds the M9 pins
 through anything else adds its own drop, which must fit inside the 0.5% of
 the 3% limit that the block's grid holds in reserve.
 
-The sign-off run of release 1.0 computed power at TT only, on the activity of
+The sign-off run of release 1.2 computed power at TT only, on the activity of
 the testbench's ``workload`` run (``under_ns=412``, 104.5 us of simulated
 time), with every pin annotated. Power at SS and FF was not computed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, release 1.0, TT
+   * - Figure, release 1.2, TT
      - Value
    * - total power
-     - 158.3 mW
+     - 158.4 mW
    * - of which macros
      - 128.6 mW (estimate)
    * - of which the clock network
@@ -491,66 +500,68 @@ and so are the total power and the IR drop, which include them. The
 specification gives 1.2 mW for each 128 × 64 macro, 2.0 mW for each 256
 × 64 and 2.5 mW for each 64 × 256 at full rate (29.8 mW for the 20 macros),
 and the grid is sized for 166 mW (the specification, Power grid), which
-keeps the drop of release 1.0 inside 3% on both rails.
+keeps the drop of release 1.2 inside 3% on both rails.
 
 Open items
 ----------
 
-The release run (``signoff run --release`` at commit 181b2eb, on the same
-database) gave SIGNOFF FAIL: 26 checks passed, and rtl, slack and clocks
-failed. These items stand in ``signoff/pending``, each with its cause.
+``make signoff``'s own sign-off run on the database of release 1.2 gave
+SIGNOFF FAIL: 27 checks passed, slack was open and the record check failed.
+The record failed because setup moved from the recorded −30.7 ps to +0.8 ps,
+and 25156d7 holds the new record. The release run at 25156d7 gave SIGNOFF
+FAIL: 27 checks passed, the record check passed, and slack and rtl failed,
+since a release admits no open item (runs/release_1_2.rst). The items below stand in ``signoff/pending``, each with
+its cause.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Figure in release 1.0
-   * - setup
-     - −30.7 ps at SS in ``func`` on 25 of 31,405 endpoints (TNS −0.22 ns),
-       worst the tag table's ``l2_match_q[52]`` into ``reads_out_q[8]``. The
-       ECO had repaired setup to +0.3 ps with the parasitics extracted before
-       it, which lack the new wires of the 480 nets that it rerouted. Lane
-       outputs miss by 5.8 ps on 18 of 93 output checks
+     - Figure in release 1.2
    * - hold
-     - met in ``func`` at every corner. In ``shift``, output hold −27.1 ps at
-       FF on 59 of 112 outputs, −17.2 ps at TT on 14 and −0.8 ps at SS on 1,
-       worst ``axi_rready`` (AXI, pose and lane outputs, whose registers are
-       clocked ahead of the mean ``scan_clk`` arrival that the budgets count
-       from), and −5.4 ps at TT and −7.2 ps at FF on one chain head
-       (``scan_in[4]``)
-   * - clock slew
-     - 63.9 ps at TT against 60 ps on 2 of 14,480 sinks, one ``fab_clk`` leaf
+     - met in ``func`` at every corner. In ``shift``, output hold −18.9 ps at
+       FF on the 21 lane pins alone (21 of 112 outputs, worst ``lnk_d1[1]``),
+       met at TT and SS. The lane registers launch from the link leaf, which
+       leads the mean ``core_clk`` register arrival by 62.7 ps so that the lane
+       clocks meet 420 ps, and every port in ``shift`` is timed from the mean
+       ``scan_clk`` arrival. The AXI and pose outputs and the chain head on
+       ``scan_in[4]``, which missed in release 1.0, meet since the ECO
+       balances the scan clock at the fabric root and delays that chain head
    * - clock tree
-     - ``core_clk`` skew 81.4 ps against 80 ps, insertion 364.4 ps against
-       350 ps (``scripts/clock_tree.py`` at SS on the flow's extraction, with
-       the port's BUFx4). Lane clocks 385.3 to 386.8 ps meet 420 ps
+     - ``core_clk`` insertion 361.5 ps against 350 ps, with the skew (78.9 ps)
+       inside 80 ps (``scripts/clock_tree.py`` at SS on the flow's extraction,
+       with the port's BUFx4). Lane clocks 394.8 to 396.3 ps meet 420 ps
    * - rtl
-     - failed in the release run and passed in ``make signoff``'s run on the
-       same files, a fault of the check (a ``tool:`` row). The equiv check
-       proves the final netlist equal to the synthesized netlist, and
-       ``scripts/rtl_cosim.py`` runs the RTL and this netlist in lockstep
-       with no mismatch over 16,703 core cycles
+     - passed in ``make signoff``'s run (7 of 7 items) and failed in the
+       release run on the same files, as it did for release 1.0. It stays a
+       ``tool:`` row. The equiv check proves the final
+       netlist equal to the synthesized netlist, and ``scripts/rtl_cosim.py``,
+       which runs the RTL and the final netlist in lockstep, passed on the
+       databases of release 1.0 and release 1.2 (16,703 core cycles, no
+       mismatch in either)
 
-Routing, DRC, LVS, IR drop, data slew and capacitance, the gate-level bench,
-the equivalence check, mutants and coverage pass in release 1.0, and so do
-the own scan, four-state, utilization (58.4%) and SLVT share (12.4%)
+Setup is met in every mode and at every corner, worst +0.8 ps at SS in
+``func`` (the tag table's ``l2_match_q[18]`` into ``reads_out_q[6]``), and the
+lane outputs meet it by 2.8 ps at SS. Clock slew is met (47.1 ps at TT against
+60 ps). Routing, DRC, LVS, IR drop, data slew and capacitance, the gate-level
+bench, the equivalence check, mutants and coverage pass in release 1.2, and so
+do the own scan, four-state, utilization (58.4%) and SLVT share (12.5%)
 scripts.
 
 What was run
 ------------
 
-The views and reports on this page were written by one ``make signoff`` in a
-fresh clone of commit 0e968d7. It ran sign-off's parasitics check on the
-routed database of ``base``, the post-route ECO into ``base-eco``, the whole
-sign-off command on ``base-eco``, ``make views FLOW_VARIANT=base-eco`` with
-its default two threads a model, and the own scripts, and it ended with
-exit status 2 on the sign-off verdict and the clock tree script. The stages
-before the ECO came from a first attempt of the same run at commit 6cbe081,
-whose flow files equal those at 0e968d7, and which stopped in the ECO (the
-record of release 1.0). The sign-off command's lock check had no locked
-limits to compare with in the clone, so it did not apply. The scan chain
-table comes from ``scripts/scan_flush.py`` on the same netlist, and the clock
-tree, power, IR and open items from the sign-off report and the own scripts
-of that run. The views were not read into a chip-level flow, and no
-chip-level timing or IR analysis was run.
+The views and reports on this page were written by ``make signoff THREADS=13
+ECO_CORES=14`` in a fresh clone of commit 043f22b. The Makefile keys the
+stages up to the routed database of ``base`` on the content of their inputs,
+and these inputs were the same as in the build of release 1.1, so those
+stages were reused and not run again. It then ran sign-off's parasitics
+check on ``base``, the post-route ECO into ``base-eco``, the whole sign-off
+command on ``base-eco``, ``make views FLOW_VARIANT=base-eco`` with its default
+two threads a model, and the own scripts. It failed on the sign-off verdict
+and the clock tree script, and the views, their check and the link report
+passed. The scan chain table comes from ``scripts/scan_flush.py`` on the same
+netlist, and the clock tree, power, IR and open items from the sign-off report
+and the own scripts of that run. The views were not read into a chip-level
+flow, and no chip-level timing or IR analysis was run.

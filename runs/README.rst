@@ -289,3 +289,12 @@ compares later runs with it.
      - not routed
      - 
      - second round stopped by the resizer (signal 11 in the global router, every attempt); lane clock output buffers to RVT and useful skew at 44 capture registers adopted in flow/eco.tcl
+   * - release_1_2
+     - make signoff of 043f22b's flow (stages to the routed database reused from release 1.1 by key; ECO with centred lane clocks and useful skew at 44 registers); release sign-off run at 25156d7, recorded
+     - +0.8 at SS, extracted
+     - 0
+     - func met at every corner; shift: the 21 lane pins -18.9 at FF
+     - none
+     - 0 router violations after the ECO's second routing attempt; routing, DRC and LVS pass
+     - 85,952 cells, 58.4% of the core
+     - make signoff run SIGNOFF FAIL (27 pass; record, since the figures moved; slack open on the lane pins alone; rtl passed); release run SIGNOFF FAIL (27 pass; slack and rtl, a tool row; record 17 of 17); clock tree 78.9/361.5 ps; link skew -29.9 to +12.2 ps
