@@ -13,6 +13,27 @@ create_generated_clock -name scan_reg_clk -source [get_ports scan_clk] -divide_b
 set_clock_uncertainty -setup 300 [get_clocks scan_reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_reg_clk]
 
+# Link leaf
+# The launch flops and dividers of the lanes hang on a leaf of their own, tapped at the core mux ahead of the
+# tree, so that the lane clocks meet their insertion target; it leads the core registers by about 60 ps. In
+# shift the dividers shift chain data, no lane clock runs and nothing outside captures the lane pins, so give
+# the leaf a clock of its own, and let the lane pins count from its own mean arrival as they do from their
+# lane clocks in func. The registers are found from the pins, through the single-input cells between them.
+set link_ports [get_ports {lnk_d0[*] lnk_d1[*] lnk_d2[*] lnk_clk0 lnk_clk1 lnk_clk2}]
+set link_clock_pins {}
+foreach pin [get_fanin -to $link_ports -startpoints_only -flat] {
+  if {![get_property $pin is_register_clock]} {
+    error "link leaf: [get_full_name $pin] starts a path to a lane pin but is no register clock pin"
+  }
+  lappend link_clock_pins $pin
+}
+if {[llength $link_clock_pins] != 21} {
+  error "link leaf: found [llength $link_clock_pins] registers behind the lane pins, expected 21"
+}
+create_generated_clock -name scan_link_clk -source [get_ports scan_clk] -divide_by 1 $link_clock_pins
+set_clock_uncertainty -setup 300 [get_clocks scan_link_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_link_clk]
+
 # Select scan_clk at every root and shift the chains
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
@@ -33,6 +54,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 source /opt/signoff/sdc.tcl
 set scan_ref [at_mean_arrival scan_clk]
 set reg_ref [at_mean_arrival scan_reg_clk]
+set link_ref [at_mean_arrival scan_link_clk]
 
 # Register port and the scan chain of its tree, 50% of scan_clk from the reg tree
 set ::reg_tree {}
@@ -67,11 +89,15 @@ set_input_delay {*}$reg_ref -min 0 $reg_inputs
 set_output_delay {*}$reg_ref -max 5000 $reg_outputs
 set_output_delay {*}$reg_ref -min 0 $reg_outputs
 
+# Lane pins, 50% of scan_clk from the link leaf
+set_output_delay {*}$link_ref -max 5000 $link_ports
+set_output_delay {*}$link_ref -min 0 $link_ports
+
 # Every other port, 50% of scan_clk from the core and fabric trees
 set inputs [get_ports * -filter "direction == input"]
 set inputs [lsearch -all -inline -not -exact $inputs [get_ports scan_clk]]
 set inputs [lmap port $inputs { if {$port in $reg_inputs} continue; set port }]
-set outputs [lmap port [all_outputs] { if {$port in $reg_outputs} continue; set port }]
+set outputs [lmap port [all_outputs] { if {$port in $reg_outputs || $port in $link_ports} continue; set port }]
 set_input_delay {*}$scan_ref -max 5000 $inputs
 set_input_delay {*}$scan_ref -min 0 $inputs
 set_output_delay {*}$scan_ref -max 5000 $outputs

@@ -1,13 +1,8 @@
-# Post-route repair: one ECO round on the routed database, timed with the parasitics that sign-off extracted
-# from it and with estimates for the nets that it changes. It balances each lane clock pin against its data
-# bits, splits clock nets whose far sinks miss slew, balances the scan clock at the fabric root, delays the
-# chain heads on the register port tree, skews the capture clock of the worst setup paths' registers, and
-# repairs slew, setup and hold as the stages after the tree and after global routing do. It moves only the new
-# and resized cells, and takes the wires off every net on them or with changed pins (a cell swapped to another
-# flavor of one layout keeps its place and wires), which it routes globally. The edited database is written
-# as 5_4_eco_edit.odb with those nets listed in 5_4_eco_nets.txt, and eco_route.tcl routes them in detail.
-# WRP_ECO_SPEF names the folder with SS.spef and FF.spef.
+# Post-route ECO: timing repair on the routed database
 
+# Time with sign-off's parasitics. WRP_ECO_SPEF names the folder with SS.spef and FF.spef; nets that the
+# repair changes get estimates. The edited database is written as 5_4_eco_edit.odb with the changed nets in
+# 5_4_eco_nets.txt, and eco_route.tcl routes them in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]

@@ -125,6 +125,15 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
+# In shift the link leaf runs as a clock of its own as well, generated from scan_clk at the clock pins of the
+# lane launch flops and dividers, so that the lane pins count from the leaf that launches them and not from the
+# core tree's mean, which the leaf leads on purpose (constraints/wrp_shift.sdc says why). It is scan_clk itself.
+[[timing.clock]]
+name = ["scan_link_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
 # The link's launch flops and lane dividers take their own leaf from the core mux, ahead of the tree, so the
 # lane clocks reach their pins inside their insertion target (the specification, Clock trees). Each lane is
 # timed at its pins against its forwarded clock, which launches from the same leaf, not against the mean.
