@@ -166,7 +166,9 @@ eco:
 	done
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) do-finish do-gds
 
-# The project's own sign-off scripts, for the targets that the sign-off command does not measure
+# The project's own sign-off scripts, for the targets that the sign-off command does not measure, and the
+# block's power at SS, TT and FF on sign-off's workload activity and parasitics, with the macros at the
+# specification's figures
 OWN = build/signoff-own
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
@@ -178,6 +180,12 @@ own-checks:
 	python3 scripts/clock_tree.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --out $(OWN) || status=1; \
 	openroad -exit -no_init -no_splash -python scripts/vt_share.py --odb $(FINAL_ODB) --out $(OWN) || status=1; \
 	openroad -exit -no_init -no_splash -python scripts/utilization.py --odb $(FINAL_ODB) --out $(OWN) || status=1; \
+	rm -rf $(OWN)/power && mkdir -p $(OWN)/power; \
+	for corner in SS TT FF; do \
+		WRP_CORNER=$$corner WRP_ODB=$(FINAL_ODB) WRP_SIGNOFF=$(SIGNOFF_OUT) WRP_POWER_TABLE=$(OWN)/power/power.tsv \
+			openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) scripts/power_corners.tcl \
+			> $(OWN)/power/power_$$corner.log || status=1; \
+	done; \
 	exit $$status
 
 # Every stage to GDS, the post-route ECO, the sign-off command, the views with the link report, and the own

@@ -6,7 +6,8 @@ working concrete cases through it. Every finding below was shown with a
 failing case, and the design was fixed as the table says. Findings R1 to R15
 come from the review of the plan, S1 to S6 from a second reading of ordinary
 operation, and P1 to P6 from writing the specification and running the RTL.
-Every fix is in the design as it stands.
+Every fix is in the design as it stands. P13 is a look at a change of the
+shift constraints that found no failing case, and its row gives the reason.
 
 The last column names what covers each finding. A run name such as
 ``workload`` is a run of the Helsingor-WRP testbench, described in its section
@@ -290,7 +291,7 @@ testbench run.
      - The clock muxes are held beside their pins through the tree step and
        drive their trees through a BUFx16f. The launch flops and lane
        dividers take their own leaf from the core mux's output and lead the
-       tree by 150 to 350 ps (20 to 100 ps since P12). Every path into a
+       tree by 150 to 350 ps (20 to 100 ps since P12, 40 to 300 ps since P13). Every path into a
        launch flop starts at the link's serializer registers.
      - ``scripts/clock_tree.py`` (lane clocks and the lead), ``link_skew.py``
        (every lane pin at SS and FF) and setup on the launch flops at
@@ -332,3 +333,25 @@ testbench run.
        miss that stays open.
      - sign-off's slack check in shift at SS, TT and FF, and
        ``scripts/clock_tree.py`` (lane clocks and the lead)
+   * - P13
+     - In shift the lane pins now count from the link leaf's own clock
+       (``scan_link_clk``) and not from the core tree's mean. A one-reviewer
+       look at the shift constraints for a path that this reference hides
+       found no failing case. A chip register on ``scan_clk`` that captured a
+       lane pin in shift would see the pin up to the lead (about 75 ps at FF)
+       earlier than the old budget said, but in shift the pins carry chain
+       data and no lane clock, so nothing outside captures them. The chain
+       hops between the leaf and the core tree are still timed, as paths
+       between two clocks of one source with the common path credited, and
+       read the same as before on release 1.2's database (+21.5 ps out of the
+       leaf and +29.8 ps into it, FF). No chain begins or ends on the leaf. A
+       netlist change that put another cell type or a second register behind
+       a lane pin would move the reference silently.
+     - minor
+     - The shift constraints find the leaf from the lane pins and stop if a
+       path to a lane pin starts anywhere but at a register clock pin, or at
+       other than 21 registers. The integration notes say that the lane pins
+       carry chain data in shift and are not to be captured.
+     - sign-off's slack check in shift at SS, TT and FF (the lane pins and the
+       chain hops), its clocks check (port skew of ``scan_link_clk``), and
+       the hand-off shift SDC, which names the reference register

@@ -752,6 +752,37 @@ and a 15 ps margin, 5,584 of the 7,120 delay cells that hold repair added sat
 on scan inputs; final_03's tree step, with both changes, added 2,585 delay
 cells where final_02's had added 6,654.
 
+In ``shift`` every port counts from the mean ``scan_clk`` arrival at the
+registers that serve it, 50% of the scan period on each side. The trees reach
+their registers at different times in shift, because each is built for its
+own functional clock, so two of them get a clock of their own, generated from
+``scan_clk`` without division.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock in shift
+     - Defined at
+     - Ports that count from it
+   * - ``scan_reg_clk``
+     - the reg root's clock mux output
+     - ``reg_*`` and the scan ports of the chains on the reg tree
+   * - ``scan_link_clk``
+     - the clock pins of the 18 lane launch flops and the 3 lane dividers
+     - ``lnk_d0`` to ``lnk_d2``, ``lnk_clk0`` to ``lnk_clk2``
+   * - ``scan_clk``
+     - the port
+     - every other port
+
+The reg tree reaches its registers about 270 ps before the core tree. The
+link leaf leads the core tree by its designed lead, and in shift the lane
+dividers shift chain data, so no lane clock runs and nothing outside captures
+the lane pins. Counted from the core tree's mean, which the leaf leads, the
+lane pins missed output hold at FF (release 1.2: -18.9 ps). The leaf's flops are found
+from the lane pins, and the constraints stop if they are not exactly 21
+registers. Chain hops between the leaf and the core tree stay timed, as paths
+between two clocks of one source, and no chain begins or ends on the leaf.
+
 Link timing
 ~~~~~~~~~~~
 
@@ -889,7 +920,7 @@ Clock trees
      - skew at most 80 ps, insertion at most 350 ps
    * - link leaf of core_clk
      - tapped right after the core mux, leading the mean register arrival
-       by 20 to 100 ps, outside the skew figure
+       by 40 to 300 ps, outside the skew figure
    * - lnk_clk0 to lnk_clk2
      - at most 420 ps from the core_clk pin to each lane pin, lanes within
        150 ps of each other, designed lag of 6 to 11 ps against their data
@@ -911,20 +942,27 @@ buffer beside the flop, so every lane's held net carries the same short stub
 and the scan hop to the next chain flop is on a net that repair can reach.
 
 The leaf is fed through seven BUFx2 stages and a BUFx12 after the tap, which
-set its lead on the mean register arrival. A lane pin sits about 118 ps after
-its leaf at SS, and the trimmed tree's mean register arrival is about 320 ps,
-so the lane clocks stay under 420 ps with a lead of 20 ps or more. In shift,
-the lane pins are timed for hold from the mean scan_clk arrival, so each
-picosecond of lead is a picosecond of output hold lost there: final_03, with a
-312 ps lead, missed it by 149.1 ps at SS, and a 66 ps lead still misses it
-by 23.6 ps at FF (cts_09), hence the upper bound of 100 ps. The designed lead is about 40 ps (cts_09: lane clocks at
-397 ps, lane output hold in shift +54.9 ps at SS and -11.2 ps at FF, estimated
-from placement). A lead small enough to hold at FF as well would put the lane
-clocks over 420 ps with this tree (lead 16 ps: 422 ps, and -2.0 ps at FF). The
-lead costs setup only on the paths into the launch flops, and every one of
-them starts at the link's own serializer registers. The launch flops drive
-only their pins and their scan successors, so the lead adds no functional hold
-path.
+set its lead on the mean register arrival. Nothing at the pins depends on the
+lead, because the lane pins count from the leaf itself in both modes: in
+``func`` from their forwarded lane clocks, which leave from the leaf, and in
+``shift`` from the leaf's own clock (see `Scan`_). The bounds come from the
+lane clock target and from the paths into the launch flops.
+
+- Lower bound. In release 1.2 (extracted, SS) a lane pin sits about 134 ps
+  after its leaf and the mean register arrival is 324.3 ps, so the lane clocks
+  stay under 420 ps with a lead of 38 ps or more. The bound is 40 ps.
+- Upper bound. Each picosecond of lead is a picosecond of setup lost on the
+  paths into the launch flops, which all start at the link's own serializer
+  registers. In release 1.2 the worst of them kept 296.7 ps at SS with a lead
+  of 62.7 ps (``u_link.phase`` to ``lnk_d1[3]``), so a lead of about 350 ps
+  would use it all. The bound is 300 ps.
+
+The scan hop from the leaf's last flop into the core tree also loses a
+picosecond of hold for each picosecond of lead, but it can take a hold buffer
+(release 1.2: +21.5 ps at FF), so it sets no bound. The leaf stays as built,
+with a designed lead of about 60 ps (release 1.2: 62.7 ps, lane clocks at
+394.8 to 396.3 ps). The launch flops drive only their pins and their scan
+successors, so the lead adds no functional hold path.
 
 Each clock mux drives its tree through a BUFx16f beside it, because the trunk
 from the east edge to the middle of the register mass is about 26 fF, which

@@ -11,8 +11,8 @@ LIMITS = [
     ("insertion", 350.0, "core_clk insertion, ps"),
     ("lane-insertion", 420.0, "core_clk port to each lane clock pin, ps"),
     ("lane-spread", 150.0, "lane clocks against each other at the pins, ps"),
-    ("link-lead-low", 20.0, "least lead of the link leaf on the mean register arrival, ps"),
-    ("link-lead-high", 100.0, "most lead of the link leaf on the mean register arrival, ps"),
+    ("link-lead-low", 40.0, "least lead of the link leaf on the mean register arrival, ps"),
+    ("link-lead-high", 300.0, "most lead of the link leaf on the mean register arrival, ps"),
 ]
 LINK = ("u_link.lnk_d", "u_link.lane_clock_q")
 LINK_FLOPS = 21
