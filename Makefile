@@ -113,11 +113,22 @@ views:
 	done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/work
 
-# Resolve each mode's constraints on the routed design
+# Resolve each mode's constraints on the routed design, with the mean register arrivals of its notes taken
+# in one session a corner
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			WRP_MODE=$$mode WRP_NOTE_CORNER=$$corner WRP_ODB=$(FINAL_ODB) WRP_PARASITICS=$(PARASITICS) \
+				WRP_SDC_OUT=$(VIEWS)/wrp_$$mode.sdc WRP_NOTES_OUT=$(VIEWS)/work/notes_$${mode}_$$corner.txt \
+				openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) scripts/handoff_sdc.tcl \
+				> $(VIEWS)/work/notes_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
 	WRP_MODE=func WRP_ODB=$(FINAL_ODB) WRP_PARASITICS=$(PARASITICS) WRP_SDC_OUT=$(VIEWS)/wrp_func.sdc \
+		WRP_NOTES_IN="$(foreach corner,SS TT FF,$(VIEWS)/work/notes_func_$(corner).txt)" \
 		WRP_MODEL_SDC_OUT=$(VIEWS)/work/model.sdc openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) \
 		scripts/handoff_sdc.tcl > $(VIEWS)/work/sdc_func.log
 	WRP_MODE=shift WRP_ODB=$(FINAL_ODB) WRP_PARASITICS=$(PARASITICS) WRP_SDC_OUT=$(VIEWS)/wrp_shift.sdc \
+		WRP_NOTES_IN="$(foreach corner,SS TT FF,$(VIEWS)/work/notes_shift_$(corner).txt)" \
 		openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) scripts/handoff_sdc.tcl > $(VIEWS)/work/sdc_shift.log
 
 # Timing models and the abstract

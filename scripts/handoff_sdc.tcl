@@ -13,6 +13,9 @@ foreach name {WRP_MODE WRP_ODB WRP_PARASITICS WRP_SDC_OUT} {
 set mode $::env(WRP_MODE)
 set source_sdc constraints/wrp_$mode.sdc
 set corners {SS TT FF}
+if {[info exists ::env(WRP_NOTE_CORNER)] && $::env(WRP_NOTE_CORNER) ne ""} {
+  set corners [list $::env(WRP_NOTE_CORNER)]
+}
 foreach path [list $::env(WRP_ODB) $source_sdc {*}[lmap corner $corners {file join $::env(WRP_PARASITICS) $corner.spef}]] {
   if {![file exists $path]} {
     stop "no file $path"
@@ -55,13 +58,48 @@ puts "Reading $source_sdc"
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
 
-# Note each reference register and its clock arrival, midway between early and late
+# Write only the mean register arrivals at one corner, in a session with that corner alone. With several
+# corners loaded, a clock generated at its registers' own clock pins (scan_link_clk) takes one corner's
+# latency at all of them, so the arrivals in the notes come from one session a corner.
+if {[llength $corners] == 1} {
+  if {![info exists ::env(WRP_NOTES_OUT)] || $::env(WRP_NOTES_OUT) eq ""} {
+    stop "WRP_NOTES_OUT is not set"
+  }
+  set output [open $::env(WRP_NOTES_OUT) w]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),} $key -> clock
+    puts $output "$clock $corners [format %.1f [mean_clock_arrival $clock]]"
+  }
+  close $output
+  puts "Mean register arrivals at $corners written to $::env(WRP_NOTES_OUT)"
+  exit 0
+}
+
+# Read the mean register arrivals that the sessions of one corner each wrote
+if {![info exists ::env(WRP_NOTES_IN)] || $::env(WRP_NOTES_IN) eq ""} {
+  stop "WRP_NOTES_IN is not set"
+}
+foreach path $::env(WRP_NOTES_IN) {
+  set input [open $path]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^(\S+) (SS|TT|FF) (-?[0-9.]+)$} $line -> clock corner time]} {
+      stop "unread line in $path: $line"
+    }
+    set arrival($clock,$corner) $time
+  }
+  close $input
+}
+
+# Note each reference register and its clock's mean register arrival at each corner
 set notes {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]+),(.*)$} $key -> clock label
   set times {}
   foreach corner $corners {
-    lappend times "$corner [format %.1f [mean_clock_arrival $clock $corner]]"
+    if {![info exists arrival($clock,$corner)]} {
+      stop "no mean arrival of $clock at $corner in $::env(WRP_NOTES_IN)"
+    }
+    lappend times "$corner $arrival($clock,$corner)"
   }
   lappend notes "# $clock counts from $label, mean register arrival [join $times {, }] ps"
 }
