@@ -344,7 +344,7 @@ testbench run.
        hops between the leaf and the core tree are still timed, as paths
        between two clocks of one source with the common path credited, and
        read the same as before on release 1.2's database (+21.5 ps out of the
-       leaf and +29.8 ps into it, FF). No chain begins or ends on the leaf. A
+       leaf and +29.8 ps between its flops, FF). No chain begins or ends on the leaf. A
        netlist change that put another cell type or a second register behind
        a lane pin would move the reference silently.
      - minor
