@@ -5,7 +5,7 @@ wrp,core_area_um2,39508.8
 wrp,die_area_um2,41292.4
 wrp,excepted_endpoints,2464
 wrp,exceptions,17
-wrp,hold_slack_ns,-0.018925
+wrp,hold_slack_ns,0.002077
 wrp,max_delays_ns,0.8417
 wrp,multicycles,-1
 wrp,period_ns,0.8417
