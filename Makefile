@@ -7,7 +7,7 @@ THREADS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: help ci function early floorplan-check model signoff test place-landing views own-checks eco
+.PHONY: help ci function early floorplan-check model signoff test place-landing views own-checks eco eco-parity parity-sources parity-synth
 
 help:
 	@echo "make ci         landing checks: function, flow to placement, early sign-off, floorplan check"
@@ -16,6 +16,7 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make signoff    every stage to GDS, the whole sign-off, the views and the own scripts"
 	@echo "make views      hand-off views and the link report from the final database and sign-off's parasitics"
+	@echo "make eco-parity odd lane parity on base-eco's database (after make parity-sources and parity-synth)"
 
 # Check the RTL and bench
 test:
@@ -34,7 +35,7 @@ function:
 # runs. The ECO, the sign-off runs, the views and the own scripts always run.
 FLOW_KEY_FILE = $(FLOW_RESULTS)/flow.key
 FLOW_KEY_SOURCES = design.json constraints/wrp_func.sdc $(sort $(filter-out flow/eco.tcl flow/eco_route.tcl \
-	flow/layout_image.py,$(shell find rtl flow -type f ! -path '*__pycache__*')))
+	flow/eco_parity.tcl flow/layout_image.py,$(shell find rtl flow -type f ! -path '*__pycache__*')))
 flow_key = $(shell { for f in $(FLOW_KEY_SOURCES); do echo "== $$f"; cat $$f; done; \
 	find $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -type f | LC_ALL=C sort | xargs cat; \
 	echo '$(FLOW_CORES) $(ROUTE_CORES) $(FLOW_DONT_USE) $(FLOW_LATE) $(FLOW_ARGS)'; \
@@ -176,6 +177,66 @@ eco:
 		echo "eco: attempt $$attempt blocked by held nets, starting again from the checkpoint"; \
 	done
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) do-finish do-gds
+
+# Odd lane parity, a late change made as an ECO. rtl/, tb/ and model/ stay as frozen, and the patches in
+# eco/parity/ are applied to a fresh copy here. The copy's design.json names the patched rtl/, tb/ and model
+# files. The bench opens its case as tests/cases/lens_mesh from the root, so the data glob stays as it is.
+# PARITY_PATCHES=tb with another PARITY folder builds the patched bench around the frozen RTL.
+PARITY ?= build/eco/parity
+PARITY_PATCHES ?= rtl tb model
+
+parity-sources:
+	rm -rf $(PARITY)/src && mkdir -p $(PARITY)/src
+	cp -r rtl tb model tests $(PARITY)/src/
+	for part in $(PARITY_PATCHES); do \
+		echo "parity-sources: applying eco/parity/$$part.patch"; \
+		patch -d $(PARITY)/src -p1 --no-backup-if-mismatch --forward --batch < eco/parity/$$part.patch || exit 1; \
+	done
+	python3 -c 'import re, sys; print(re.sub(r"(?<=\")(rtl|tb|model)/", sys.argv[1] + r"/\1/", open("design.json").read()), end="")' \
+		$(PARITY)/src > $(PARITY)/design.json
+
+# Synthesis of the patched RTL with the flow's own synthesis stage, as the variant parity-synth. The flow
+# takes its sources from the root's design.json, so the patched list is passed in their place.
+PARITY_SYNTH = $(FLOW_WORK)/results/asap7/wrp/parity-synth
+PARITY_CORES ?= 2
+parity_rtl = $(shell python3 -c 'import json; print(" ".join("$(abspath .)/" + f for f in json.load(open("$(PARITY)/design.json"))["files"]))')
+
+parity-synth:
+	@test -s $(PARITY)/design.json || { echo "parity-synth: no $(PARITY)/design.json (run make parity-sources)"; exit 1; }
+	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=parity-synth
+	$(FLOW_MAKE) FLOW_VARIANT=parity-synth NUM_CORES=$(PARITY_CORES) VERILOG_FILES='$(parity_rtl)' synth
+	@grep -q 'u_link' $(PARITY_SYNTH)/1_2_yosys.v || { echo "parity-synth: $(PARITY_SYNTH)/1_2_yosys.v holds no link"; exit 1; }
+
+# Odd lane parity on the released database of PARITY_BASE, written as the variant PARITY_VARIANT and carried
+# to GDS. flow/eco_parity.tcl copies the gate through which each lane's parity bit reaches its launch flop,
+# legalizes the copies and routes the changed nets globally, and reports the launch flops with the
+# parasitics that sign-off extracted from that database. flow/eco_route.tcl then routes those nets in detail
+# and holds every other net's wiring, with the same attempts as the post-route ECO. The flow's last stages
+# read no netlist, but the own scripts read the variant's 1_2_yosys.v, so it is the patched synthesis.
+PARITY_BASE ?= $(ECO_VARIANT)
+PARITY_VARIANT = $(PARITY_BASE)-parity
+PARITY_FROM = $(FLOW_WORK)/results/asap7/wrp/$(PARITY_BASE)
+PARITY_RESULTS = $(FLOW_WORK)/results/asap7/wrp/$(PARITY_VARIANT)
+
+eco-parity:
+	@for file in $(PARITY_FROM)/6_final.odb $(PARITY_FROM)/6_final.sdc $(PARITY_SYNTH)/1_2_yosys.v \
+		$(PARASITICS)/SS.spef $(PARASITICS)/FF.spef; do \
+		test -s $$file || { echo "eco-parity: no $$file (needs $(PARITY_BASE)'s final database, a sign-off run on it and make parity-synth)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(PARITY_VARIANT)
+	mkdir -p $(PARITY_RESULTS)
+	cp $(PARITY_SYNTH)/1_2_yosys.v $(PARITY_FROM)/6_final.odb $(PARITY_RESULTS)/
+	cp $(PARITY_FROM)/6_final.sdc $(PARITY_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_CORES) $(FLOW_LATE) WRP_ECO_SPEF=$(abspath $(PARASITICS)) \
+		RUN_SCRIPT=$(abspath flow/eco_parity.tcl) RUN_LOG_NAME_STEM=5_4_eco_parity run
+	for attempt in 1 2 3; do \
+		released=$$(cat $(PARITY_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l); \
+		$(FLOW_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_CORES) $(FLOW_LATE) \
+			RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt run && break; \
+		test $$attempt -lt 3 && test $$(cat $(PARITY_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l) -gt $$released || exit 1; \
+		echo "eco-parity: attempt $$attempt blocked by held nets, starting again from the checkpoint"; \
+	done
+	$(FLOW_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_CORES) $(FLOW_LATE) do-finish do-gds
 
 # The project's own sign-off scripts, for the targets that the sign-off command does not measure, and the
 # block's power at SS, TT and FF on sign-off's workload activity and parasitics, with the macros at the
