@@ -355,3 +355,35 @@ testbench run.
      - sign-off's slack check in shift at SS, TT and FF (the lane pins and the
        chain hops), its clocks check (port skew of ``scan_link_clk``), and
        the hand-off shift SDC, which names the reference register
+   * - P14
+     - Odd lane parity, the ECO of ``eco/parity/``, inverts each lane's bit 11
+       on its way into the launch flop. A one-reviewer look for a state in
+       which the inverted bit breaks something found one case at the pins. A
+       core reset clears the launch flops and lane dividers at one edge, so
+       the wires are 0 and the lane clocks low while it lasts, and no word is
+       sent. When it ends, ``lane_word`` and ``phase`` start at 0, so the first
+       word is 0x800, which is odd. With CTRL.enable 0 every lane sends 0x800
+       where the frozen design sent 0. In the rest of a late band the color is
+       0 with de 1, and the parity is formed even from those bits and then
+       inverted, so lane 2 sends 0x400, still odd. In shift the launch flops
+       take SI and the copied gates lie only on their D paths, so the chains
+       are unchanged, although four of the ten rerouted nets (the QN of the
+       three word flops and of ``phase``) also carry a chain hop. The failing
+       case is a reset that lands on the edge that launches the second unit
+       interval. That word ends with bits 5:0 at 0, so it is even whenever
+       the bits that were cut had odd parity. The frozen design cut words in
+       the same way.
+     - minor
+     - None in the RTL, because the launch flops must clear at once to hold
+       the wires at 0 in reset. A receiver must ignore the parity of the last
+       word before a core reset stops the lane clocks, and the bench judges
+       every word from the first one after a reset and skips only that one. The
+       interface must give the idle word 0x800 and this rule from release
+       1.4.
+     - ``reset_core``, ``reset_sweep`` and ``power_up`` with the patched
+       receiver, which judges the first word after every reset (all 12 runs
+       fail on the frozen RTL with words 000 000 000), ``reset_reg`` and
+       ``late`` (0x800 on each lane while disabled), ``late`` and
+       ``late_edge`` (black with de 1), and sign-off's slack check in shift
+       on the ECO database (runs/parity_01.rst). The scan flush has not been
+       run on that database.

@@ -665,7 +665,7 @@ edge.
      - Unit interval
      - Wires
    * - 11
-     - parity, making the 12-bit word even
+     - parity, making the count of ones in the 12-bit word odd
      - first (clock high)
      - ``lnk_dN[5]``
    * - 10
@@ -680,6 +680,14 @@ edge.
      - color bits 5:0
      - second (clock low)
      - ``lnk_dN[5:0]``
+
+Parity is odd from release 1.4 and even up to release 1.3. With odd parity
+every word holds a one, so a lane stuck at 0 or an open PHY input fails the
+parity check at its first word, in blanking and on black pixels too. Every
+word is odd from the first lane clock period after the core reset ends,
+including the words of a disabled link (0x800 on each lane, so ``lnk_dN[5]``
+is 1 while the lane clock is high). A word that an asserted core reset cuts
+short can carry a wrong parity.
 
 The panel counters h (pixels, 0 to H_TOTAL − 1) and v (lines, 0 to V_TOTAL − 1)
 advance once a lane clock period. A pixel is active while h < H_ACTIVE and
@@ -697,7 +705,7 @@ bits are 0.
      - 0
      - low
    * - CTRL.enable 0
-     - 0
+     - 0x800 on each lane from release 1.4 (0 up to release 1.3)
      - toggling
    * - enabled, pixel of a band that is on time
      - the band's pixel, sync bits and parity

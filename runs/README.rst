@@ -298,3 +298,12 @@ compares later runs with it.
      - 0 router violations after the ECO's second routing attempt; routing, DRC and LVS pass
      - 85,952 cells, 58.4% of the core
      - make signoff run SIGNOFF FAIL (27 pass; record, since the figures moved; slack open on the lane pins alone; rtl passed); release run SIGNOFF FAIL (27 pass; slack and rtl, a tool row; record 17 of 17); clock tree 78.9/361.5 ps; link skew -29.9 to +12.2 ps
+   * - parity_01
+     - odd lane parity ECO on release 1.2's final database (base-eco), to GDS; sign-off lock, design, bench, size, equiv, frozen, goals, placement, routing and slack, then rtl and gatesim
+     - +0.8 at SS, extracted
+     - 0
+     - func and shift met at every corner (worst +2.1, lane output hold at SS)
+     - 
+     - 0 router violations after the ECO's reroute (10 nets, 87,736 held nets unchanged)
+     - 85,955 cells: 3 added, 0 removed, resized or moved
+     - one NAND2 copied a lane, since no lone inverter gives the function; SIGNOFF PARTIAL (10 pass); gatesim 24 of 24; rtl FAIL with the tool row's signature; not yet run on release 1.3
