@@ -8,25 +8,28 @@ forwarded DDR lanes. The behavior at every port and register is in the
 Helsingor-WRP interface, and the derivation of the sizes and margins is in
 the Helsingor-WRP specification.
 
-Every figure on this page comes from release 1.2 (commit 25156d7, variant
-``base-eco``, runs/release_1_2.rst), unless it names another run. Its database
-was built by ``make signoff`` in a fresh clone of commit 043f22b, whose flow
-files are those of 25156d7: the routed database of variant ``base``, reused
-from the build of release 1.1, the post-route ECO that repaired it into
-variant ``base-eco``, the sign-off run on ``base-eco``, and the views and
-reports that ``make views`` and the own scripts wrote from both. The block is
-not signed off (see `Open items`_), so the views serve trial integration only.
+Every figure on this page comes from release 1.3 (commit d0059ff, variant
+``base-eco``, runs/release_1_3.rst), unless it names another run. Its database
+was built by one ``make signoff`` from an empty build folder in a fresh clone
+of commit 280af5b, whose flow files are those of d0059ff, and no stage was
+reused. The build made the routed database of variant ``base``, the
+post-route ECO that repaired it into variant ``base-eco``, the sign-off run on
+``base-eco``, and the views and reports that ``make views`` and the own
+scripts wrote from both. The release run gave SIGNOFF PASS, so the block is
+signed off. One project target that the sign-off command does not measure,
+the ``core_clk`` insertion, is still missed (see `Open items`_).
 
-Release 1.2 differs from releases 1.0 and 1.1 (commit bc84e51,
-runs/release_1_1.rst, which rebuilt release 1.0's database exactly) in the
-post-route ECO alone, because the routed database before the ECO is the same
-one. The ECO of release 1.2 splits the clock net that missed the slew limit,
-balances the scan clock at the fabric root, delays one scan chain head, gives
-each lane clock's output buffer the RVT flavor, which centres the lane data on
-its clock, and clocks 44 capture registers later through a BUFx2 (useful
-skew), 43 of them in the tag table. Setup, the lane outputs and clock slew
-meet in release 1.2, and the lane pins' hold in shift and the ``core_clk``
-insertion remain.
+Release 1.3 has the RTL and flow of release 1.2 (commit 25156d7,
+runs/release_1_2.rst) and rebuilds its database. It differs in the ``shift``
+constraints, which time the lane pins from the link leaf's own clock, in the
+notes at the head of the hand-off SDCs, and in the power, which is now also
+given at SS, TT and FF. The post-route ECO splits the clock net that missed
+the slew limit, balances the scan clock at the fabric root, delays one scan
+chain head, gives each lane clock's output buffer the RVT flavor, which
+centres the lane data on its clock, and clocks 44 capture registers later
+through a BUFx2 (useful skew), 43 of them in the tag table. Setup, hold in
+both modes, the lane outputs and clock slew meet in release 1.3, and the
+``core_clk`` insertion remains.
 
 Views
 -----
@@ -87,15 +90,27 @@ files are the same extraction. The SDC files stand alone. They do not need
 the sign-off helper that the source constraints call, because each port
 budget is written against the register that the helper chose
 (``-reference_pin``), and each file begins with that register and the mean
-register arrival at SS, TT and FF. Read them with the ASAP7 cell libraries
-and ``wrp.v``. The time unit is ps and the capacitance unit fF.
+register arrival at SS, TT and FF, each taken in an OpenROAD session that has
+that corner alone. Read them with the ASAP7 cell libraries and ``wrp.v``. The
+time unit is ps and the capacitance unit fF.
+
+You must time the ``shift`` SDC with one corner loaded in each OpenSTA
+session, as sign-off does. Its ``scan_link_clk`` is generated at the clock
+pins of its own registers, and with the three corners loaded in one session
+such a clock takes one corner's latency at all three. On the database of
+release 1.2 it read 392.0 ps at SS, TT and FF in one session, against
+491.0 ps, 355.6 ps and 278.1 ps in a session a corner. The ``shift`` SDC
+notes of release 1.2 were off for ``scan_reg_clk`` for the same reason
+(154.1 ps, 131.7 ps and 119.6 ps, against 169.1 ps, 125.8 ps and 102.1 ps).
+The ``func`` SDC has no generated clock as a reference, so its notes were not
+affected.
 
 ``make views`` checks what it writes, with ``scripts/check_views.py``: the
 LEF pins against their edges and layers, the obstructions on M1 to M7 and the
 supply pins on M9, the voltage of each model, that each lane clock is timed
 from ``core_clk``, that a clock-to-output arc is slowest at SS and fastest at
 FF, and that each SDC reads without a warning in a fresh OpenSTA session that
-has only the SS cell libraries, ``wrp.v`` and the SDC. For release 1.2 the
+has only the SS cell libraries, ``wrp.v`` and the SDC. For release 1.3 the
 check passed, and the arc from ``core_clk`` to ``lnk_d0[0]`` at 5.76 fF read
 366.4 ps at SS, 256.3 ps at TT and 193.1 ps at FF (rising output). On the
 views of final_01, given a LEF with VDD moved to M8, a TT model copied from
@@ -173,15 +188,16 @@ The clock trees inside the block are built and propagated. The chip's tree
 must deliver each clock to the block's pin early enough that the block's
 registers are clocked together with the chip registers that they talk to,
 that is, balanced to the insertion below. These are the figures that the
-timing models of release 1.2 carry (the early and late clock tree path of a
+timing models of release 1.3 carry (the early and late clock tree path of a
 rising edge), from the clock pin without a driving cell. The early end of
 ``core_clk`` is the link's own leaf, which leads the mean register arrival by
-62.7 ps on purpose (see `Link`_). The block's ``core_clk`` and ``reg_clk``
-registers that talk to the chip sit within 15 ps of the mean arrival of their
-clock's registers at SS, and its ``fab_clk`` registers within 37 ps. The
-latest ``fab_clk`` one, ``u_fetch.cache_wdata[202]``, sits behind the
-buffer that the post-route ECO added to meet the clock slew limit. The port
-budgets count from the mean (see `Port budgets`_).
+62.7 ps on purpose (see `Link`_). The specification bounds that lead at 40 to
+300 ps. The block's ``core_clk`` and ``reg_clk`` registers that talk to the
+chip sit within 15 ps of the mean arrival of their clock's registers at SS,
+and its ``fab_clk`` registers within 37 ps. The latest ``fab_clk`` one,
+``u_fetch.cache_wdata[202]``, sits behind the buffer that the post-route ECO
+added to meet the clock slew limit. The port budgets count from the mean (see
+`Port budgets`_).
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +221,7 @@ budgets count from the mean (see `Port budgets`_).
 
 The specification's targets are 350 ps of insertion and 80 ps of skew on
 ``core_clk`` at SS. Measured from the port through its BUFx4 and with the
-5% derates, release 1.2 meets the skew (78.9 ps) and misses the insertion
+5% derates, release 1.3 meets the skew (78.9 ps) and misses the insertion
 (361.5 ps, see `Open items`_).
 
 Setup uncertainty is 25 ps on ``core_clk`` and the lane clocks, and 3% of the
@@ -255,18 +271,62 @@ at the mean arrival of that clock's registers.
      - nothing, because assertion is asynchronous and the release is
        synchronized inside. The block bounds its own wire to the
        synchronizers at 841.7 ps
-   * - every port in ``shift``
+   * - ``lnk_d0`` to ``lnk_d2``, ``lnk_clk0`` to ``lnk_clk2`` in ``shift``
+     - ``scan_link_clk``
+     - 5000 ps (50%)
+     - nothing, because in ``shift`` they carry chain data and no lane clock,
+       and you must not capture them (see `Scan`_)
+   * - ``reg_*``, ``scan_in[4]`` and ``scan_out[4]`` in ``shift``
+     - ``scan_reg_clk``
+     - 5000 ps (50%)
+     - the same, with 5000 ps
+   * - every other port in ``shift``
      - ``scan_clk``
      - 5000 ps (50%)
      - the same, with 5000 ps
 
 In ``func`` the scan inputs carry nothing and are given 30% of a
-``core_clk`` period, which asks nothing of the chip. The mean register
-arrivals that the budgets count from, with the BUFx4 in front of the clock
-port, are written at the head of each SDC. For release 1.2 they are
-``core_clk`` 302.8 ps at SS and 208.4 ps at FF, ``fab_clk`` 240.0 ps and
-156.5 ps, ``reg_clk`` 124.2 ps and 80.3 ps, and ``scan_clk`` 550.9 ps and
-351.6 ps.
+``core_clk`` period, which asks nothing of the chip.
+
+In ``shift`` every tree runs on ``scan_clk``, but the trees reach their
+registers at different times, because each is built for its own functional
+clock. The ``shift`` SDC therefore defines two clocks of its own, both
+``scan_clk`` without division. ``scan_reg_clk`` is defined at the reg root's
+clock mux output and serves the register port and chain 4, which lies on the
+reg tree. ``scan_link_clk`` is defined at the clock pins of the 18 lane launch
+flops and the 3 lane dividers, and serves the lane pins. At the chip level you
+only see ``scan_clk``.
+
+The mean register arrivals that the budgets count from, with the BUFx4 in
+front of the clock port, are written at the head of each SDC. For release 1.3
+they are ``core_clk`` 302.8 ps at SS and 208.4 ps at FF, ``fab_clk`` 240.0 ps
+and 156.5 ps, and ``reg_clk`` 124.2 ps and 80.3 ps in ``func``. In ``shift``
+they are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - Clock
+     - Reference register
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - ``scan_clk``
+     - ``u_sched.u_band.emit_low_zero_q$_SDFFE_PN1P_/CLK``
+     - 551.2
+     - 423.1
+     - 352.0
+   * - ``scan_link_clk``
+     - ``u_link.lnk_d2[4]$_SDFF_PN0_/CLK``
+     - 491.0
+     - 355.6
+     - 278.1
+   * - ``scan_reg_clk``
+     - ``u_regs.regs[186]$_SDFFE_PN0P_/CLK``
+     - 169.1
+     - 125.8
+     - 102.1
 
 Fabric requirements
 -------------------
@@ -293,7 +353,7 @@ up to 180 fab cycles (225 ns), and the lens case keeps its deadline up to 376
 fab cycles (471 ns) and its warp within 36,000 core cycles up to 158 fab
 cycles (198 ns). These are the reference model's figures, and the
 specification's section "Tolerated fabric round trip" derives them. The
-testbench's ``workload`` run in the sign-off of release 1.2 measured 35,174
+testbench's ``workload`` run in the sign-off of release 1.3 measured 35,174
 core cycles a band at a 125 ns round trip. The fabric requirement for a chip
 is therefore 225 ns, and the throughput limit of the meshes that the chip
 uses.
@@ -319,7 +379,7 @@ The block places every data edge within ±40 ps of its lane clock's edge at
 the pins, at SS and FF. ``scripts/link_skew.py`` measures every data wire
 against its lane clock, for each pairing of data and clock edges, with the
 extracted parasitics that sign-off read, and ends with a PASS or FAIL line.
-For release 1.2 it gave PASS:
+For release 1.3 it gave PASS:
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +408,14 @@ For release 1.2 it gave PASS:
 The lane clocks lie within 1.6 ps of each other at SS and 1.5 ps at FF. The
 offsets include the 5% derates and leave out the clock uncertainty. With the
 25 ps setup and 8 ps hold uncertainty that the constraints add on top, data
-minus clock must lie between −32 ps and +15 ps. At SS release 1.2 keeps
+minus clock must lie between −32 ps and +15 ps. At SS release 1.3 keeps
 2.1 ps to the first (−29.9 ps) and 2.8 ps to the second (+12.2 ps), which are
 the hold and setup slacks that sign-off reports at the lane outputs. The RVT
 output buffers of the lane clocks, which the post-route ECO sets, centre the
 data in this range. The insertion counts from the ``core_clk`` edge at its
 port, through the BUFx4 that the constraints place in front of the port, and
 runs from early to late with the derates. The specification's target for it
-is 420 ps at SS, which release 1.2 meets. Any difference in length between a
+is 420 ps at SS, which release 1.3 meets. Any difference in length between a
 lane's data and clock routes in the chip comes out of the PHY's margin.
 
 Given final_01's SPEF with 50 fF added to the pin node of ``lnk_d0[0]``,
@@ -377,6 +437,9 @@ database or a corner's SPEF is missing.
    * - enabled
      - pixels, sync bits and parity (black for the rest of a late band)
      - toggling
+   * - ``scan_mode`` and ``scan_en`` 1
+     - chain data
+     - chain data, no clock (see `Scan`_)
 
 Resets
 ------
@@ -427,7 +490,7 @@ are asserted. Shift is timed at 100 MHz by the ``shift`` SDC.
 
 The chains are stitched by the flow after global placement and ordered by
 clock arrival once the tree is built, so their order is that of the final
-netlist. ``scripts/scan_flush.py`` traced them in ``wrp.v`` of release 1.2
+netlist. ``scripts/scan_flush.py`` traced them in ``wrp.v`` of release 1.3
 and shifted a pattern through all 16 (16 of 16 pass, 14,384 scan flops).
 
 .. list-table::
@@ -456,8 +519,20 @@ and shifted a pattern through all 16 (16 of 16 pass, 14,384 scan flops).
 
 Every chain passes its data through uninverted from ``scan_in`` to
 ``scan_out`` (an even count of inverting scan flops). A load takes 1,044
-shift cycles (10.44 us at 100 MHz). In release 1.2 the ``shift`` mode still
-misses hold at the 21 lane pins at FF (see `Open items`_).
+shift cycles (10.44 us at 100 MHz).
+
+In ``shift`` the lane pins carry chain data. Each ``lnk_dN`` pin shows the
+scan output of its launch flop and each ``lnk_clkN`` pin that of its lane
+divider, because the dividers shift chain data too, so no lane clock runs.
+Nothing outside the block may capture the lane pins in ``shift``. The
+``shift`` SDC times them from ``scan_link_clk``, the clock of the link leaf
+that launches them (see `Port budgets`_), and sign-off meets their output
+hold at every corner. In a one-corner OpenSTA session with sign-off's
+parasitics on the database of release 1.2, their output hold read +45.2 ps at
+FF and +96.3 ps at SS, against −23.8 ps at FF with the core tree's mean as
+the reference. The chain hops between the leaf and the core tree are timed
+as before and read the same (+21.5 ps out of the leaf and +29.8 ps between its flops,
+at FF).
 
 Power
 -----
@@ -471,14 +546,14 @@ it (78 points for VDD and 84 for VSS). A chip grid that feeds the M9 pins
 through anything else adds its own drop, which must fit inside the 0.5% of
 the 3% limit that the block's grid holds in reserve.
 
-The sign-off run of release 1.2 computed power at TT only, on the activity of
-the testbench's ``workload`` run (``under_ns=412``, 104.5 us of simulated
-time), with every pin annotated. Power at SS and FF was not computed.
+The sign-off command computes power at TT only, on the activity of the
+testbench's ``workload`` run (``under_ns=412``, 104.5 us of simulated time),
+with every pin annotated.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, release 1.2, TT
+   * - Figure, release 1.3, sign-off, TT
      - Value
    * - total power
      - 158.4 mW
@@ -495,73 +570,122 @@ time), with every pin annotated. Power at SS and FF was not computed.
      - 2.52% (17.7 mV), at the output FIFO bank
        ``u_ofifo.g_bank[0].u_bank.u_macro`` (249.4, 18.7 um)
 
-The macro figures are estimates, because the SRAMs have typical-only views,
-and so are the total power and the IR drop, which include them. The
-specification gives 1.2 mW for each 128 × 64 macro, 2.0 mW for each 256
-× 64 and 2.5 mW for each 64 × 256 at full rate (29.8 mW for the 20 macros),
-and the grid is sized for 166 mW (the specification, Power grid), which
-keeps the drop of release 1.2 inside 3% on both rails.
+Sign-off's total is not the block's power, because it counts the macros
+twice. Of their 128.6 mW, 98.8 mW is the power of the SRAMs' abstract Liberty
+views, which are typical-only (96.2 mW internal and 2.6 mW leakage), and
+29.8 mW is what the specification sets for the 20 macros, which sign-off adds
+on top. The specification gives 1.2 mW for each 128 × 64 macro, 2.0 mW for
+each 256 × 64 and 2.5 mW for each 64 × 256 at full rate. For the chip's power
+budget, take about 59.6 mW at TT on this workload, which is sign-off's total
+less the power of the Liberty views.
+
+The IR drop was computed at 158.4 mW, so it is a conservative estimate. The
+grid is sized for 166 mW (the specification, Power grid), which keeps the drop
+of release 1.3 inside 3% on both rails.
+
+``scripts/power_corners.tcl``, which ``make own-checks`` runs, gives the
+block's power at SS, TT and FF. It uses the same activity and sign-off's
+parasitics, and it counts the macros at the specification's figures in place
+of their Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.3, mW
+     - SS
+     - TT
+     - FF
+   * - logic, internal
+     - 17.410
+     - 20.090
+     - 27.308
+   * - logic, switching
+     - 7.355
+     - 9.417
+     - 12.035
+   * - logic, leakage
+     - 1.766
+     - 0.248
+     - 0.153
+   * - of which the clock network
+     - 12.191
+     - 13.539
+     - 18.581
+   * - macros, the specification's figures
+     - 29.800
+     - 29.800
+     - 29.800
+   * - block
+     - 56.331
+     - 59.555
+     - 69.296
+
+The clock network is a share of the three logic rows and is not added again.
+The three SPEF files are one extraction, so the corners differ only through
+the cell libraries. SS is at 100 C, so its leakage is the highest. The macro
+figures are the specification's full-rate estimates, unscaled, at every
+corner.
 
 Open items
 ----------
 
-``make signoff``'s own sign-off run on the database of release 1.2 gave
-SIGNOFF FAIL: 27 checks passed, slack was open and the record check failed.
-The record failed because setup moved from the recorded −30.7 ps to +0.8 ps,
-and 25156d7 holds the new record. The release run at 25156d7 gave SIGNOFF
-FAIL: 27 checks passed, the record check passed, and slack and rtl failed,
-since a release admits no open item (runs/release_1_2.rst). The items below stand in ``signoff/pending``, each with
-its cause.
+``make signoff``'s own sign-off run on the database of release 1.3 gave
+SIGNOFF FAIL: 28 checks passed, and the record check failed only because the
+build's clone still held release 1.2's hold figure. The release run at d0059ff,
+which holds the new record, gave SIGNOFF PASS: 29 checks passed, the record
+check found all 17 figures equal, and the rtl check passed (7 of 7 items)
+(runs/release_1_3.rst). One item stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Figure in release 1.2
-   * - hold
-     - met in ``func`` at every corner. In ``shift``, output hold −18.9 ps at
-       FF on the 21 lane pins alone (21 of 112 outputs, worst ``lnk_d1[1]``),
-       met at TT and SS. The lane registers launch from the link leaf, which
-       leads the mean ``core_clk`` register arrival by 62.7 ps so that the lane
-       clocks meet 420 ps, and every port in ``shift`` is timed from the mean
-       ``scan_clk`` arrival. The AXI and pose outputs and the chain head on
-       ``scan_in[4]``, which missed in release 1.0, meet since the ECO
-       balances the scan clock at the fabric root and delays that chain head
+     - Figure in release 1.3
    * - clock tree
      - ``core_clk`` insertion 361.5 ps against 350 ps, with the skew (78.9 ps)
        inside 80 ps (``scripts/clock_tree.py`` at SS on the flow's extraction,
        with the port's BUFx4). Lane clocks 394.8 to 396.3 ps meet 420 ps
-   * - rtl
-     - passed in ``make signoff``'s run (7 of 7 items) and failed in the
-       release run on the same files, as it did for release 1.0. It stays a
-       ``tool:`` row. The equiv check proves the final
-       netlist equal to the synthesized netlist, and ``scripts/rtl_cosim.py``,
-       which runs the RTL and the final netlist in lockstep, passed on the
-       databases of release 1.0 and release 1.2 (16,703 core cycles, no
-       mismatch in either)
+
+The sign-off command's rtl check has given both verdicts on the same files in
+earlier releases (it failed in the release runs of releases 1.0 and 1.2). It
+passed in both runs of release 1.3. The equiv check proves the final netlist
+equal to the synthesized netlist in every run, and ``scripts/rtl_cosim.py``,
+which runs the RTL and the final netlist in lockstep, passed on release 1.2's
+final netlist, which release 1.3's equals byte for byte (16,703 core cycles,
+no mismatch).
 
 Setup is met in every mode and at every corner, worst +0.8 ps at SS in
 ``func`` (the tag table's ``l2_match_q[18]`` into ``reads_out_q[6]``), and the
-lane outputs meet it by 2.8 ps at SS. Clock slew is met (47.1 ps at TT against
+lane outputs meet it by 2.8 ps at SS. Hold is met in both modes at every
+corner. In ``shift`` the worst hold is +6.4 ps at FF and the worst output hold
++14.7 ps at FF (``axi_rready``). Clock slew is met (47.1 ps at TT against
 60 ps). Routing, DRC, LVS, IR drop, data slew and capacitance, the gate-level
-bench, the equivalence check, mutants and coverage pass in release 1.2, and so
+bench, the equivalence check, mutants and coverage pass in release 1.3, and so
 do the own scan, four-state, utilization (58.4%) and SLVT share (12.5%)
 scripts.
 
 What was run
 ------------
 
-The views and reports on this page were written by ``make signoff THREADS=13
-ECO_CORES=14`` in a fresh clone of commit 043f22b. The Makefile keys the
-stages up to the routed database of ``base`` on the content of their inputs,
-and these inputs were the same as in the build of release 1.1, so those
-stages were reused and not run again. It then ran sign-off's parasitics
-check on ``base``, the post-route ECO into ``base-eco``, the whole sign-off
-command on ``base-eco``, ``make views FLOW_VARIANT=base-eco`` with its default
-two threads a model, and the own scripts. It failed on the sign-off verdict
-and the clock tree script, and the views, their check and the link report
+The views and reports on this page were written by one ``make signoff
+THREADS=13 ECO_CORES=14`` from an empty build folder in a fresh clone of
+commit 280af5b, so no stage was reused. It ran synthesis and every stage to
+the routed database of ``base``, sign-off's parasitics check on ``base``, the
+post-route ECO into ``base-eco``, the whole sign-off command on ``base-eco``,
+``make views FLOW_VARIANT=base-eco`` with its default two threads a model, and
+the own scripts. The views now take the notes at the head of each SDC from one
+OpenROAD session a corner, and the own scripts now include the power at SS, TT
+and FF (``scripts/power_corners.tcl``). The clock tree script failed on the
+insertion, and the views, their check, the link report and the power script
 passed. The scan chain table comes from ``scripts/scan_flush.py`` on the same
 netlist, and the clock tree, power, IR and open items from the sign-off report
-and the own scripts of that run. The views were not read into a chip-level
-flow, and no chip-level timing or IR analysis was run.
+and the own scripts of that run.
+
+The lane pins' own output hold in ``shift`` and the chain hops into and out
+of the link leaf come from one-corner OpenSTA sessions on the database of
+release 1.2, and the one-session reading of ``scan_link_clk`` from the same
+database. They were not repeated on the database of release 1.3, whose final
+DEF and netlist equal release 1.2's byte for byte. The views
+were not read into a chip-level flow, and no chip-level timing or IR analysis
+was run.

@@ -195,11 +195,9 @@ lassign [$link_buffer getLocation] x y
 $second setLocation [expr {$x - [[$second getMaster] getWidth]}] $y
 $second setPlacementStatus PLACED
 
-# Delay the link leaf by seven BUFx2 stages ahead of the feed buffer. In shift the lane pins are timed for
-# hold from the mean register arrival, so every picosecond of lead is a picosecond of hold lost there
-# (final_03: -149.1 ps at SS with a 312 ps lead). With the trimmed tree the lanes keep their 420 ps
-# target with a lead of about 40 ps (cts_09: lanes 397 ps, lane hold in shift +54.9 ps at SS and -11.2 ps
-# at FF, estimated).
+# Delay the link leaf by seven BUFx2 stages ahead of the feed buffer. Each picosecond of lead costs setup
+# into the launch flops, and the lanes keep their 420 ps target with a lead of about 40 ps or more on the
+# trimmed tree (cts_09: lanes 397 ps; release 1.2: 62.7 ps lead, lanes 394.8 to 396.3 ps).
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set delay_net $feed
 [$second findITerm A] disconnect

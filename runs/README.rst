@@ -307,3 +307,12 @@ compares later runs with it.
      - 0 router violations after the ECO's reroute (10 nets, 87,736 held nets unchanged)
      - 85,955 cells: 3 added, 0 removed, resized or moved
      - one NAND2 copied a lane, since no lone inverter gives the function; SIGNOFF PARTIAL (10 pass); gatesim 24 of 24; rtl FAIL with the tool row's signature; not yet run on release 1.3
+   * - release_1_3
+     - one make signoff from an empty build folder (280af5b; the lane pins counted from the link leaf's own clock in shift); release sign-off run at d0059ff
+     - +0.8 at SS, extracted
+     - 0
+     - met in both modes at every corner: +2.1 at SS (func), shift +6.4 at FF, lane pins in shift met
+     - none
+     - 0 router violations after the ECO's second routing attempt; routing, DRC and LVS pass
+     - 85,952 cells, 58.4% of the core
+     - release run SIGNOFF PASS (29 pass; rtl 7 of 7; record 17 of 17); make signoff run SIGNOFF FAIL on the record alone (28 pass); final DEF and netlist equal release 1.2's; clock tree 78.9/361.5 ps (insertion missed, pending); link skew -29.9 to +12.2 ps

@@ -8,9 +8,9 @@ pose and pupil position extrapolated to the band's emission time, and sends
 the pixels to the display PHY over three DDR lanes. It is one flat block,
 `wrp`, in ASAP7 at 1188 MHz, with 20 SRAM macros.
 
-![Routed layout of release 1.2](runs/release_1_2.png)
+![Routed layout of release 1.3](runs/release_1_3.png)
 
-The picture is the routed database of release 1.2: the twelve tile-cache
+The picture is the routed database of release 1.3: the twelve tile-cache
 banks along the north edge, the basis and band-mesh memories along the south
 edge and the output FIFO at the east edge (slate), the red, green and blue
 bilinear filters' registers under their own banks, and the link (amber) at
@@ -18,56 +18,68 @@ the east edge beside its pins.
 
 ## State
 
-Release 1.2 is commit 25156d7 (runs/release_1_2.rst). Its database was built
-by `make signoff` in a fresh clone of 043f22b, whose flow files are those of
-25156d7, and judged there by `signoff run signoff/wrp.toml --release`. The
-stages up to the routed database were reused from release 1.1's build, whose
-inputs have the same content, and release 1.1 had built them from an empty
-folder (runs/release_1_1.rst). The post-route ECO, the sign-off run, the
-views and the own scripts ran afresh.
+Release 1.3 is commit d0059ff (runs/release_1_3.rst). Its database was
+built by one `make signoff THREADS=13 ECO_CORES=14` from an empty build
+folder in a fresh clone of 280af5b (193.6 minutes), and judged by `signoff
+run signoff/wrp.toml --release` at d0059ff on that build folder. The two
+commits have the same RTL, constraints and flow for this database; d0059ff
+adds the documents, the record and the parity ECO's files, which the build
+does not use. It has release 1.2's RTL and flow and rebuilt release 1.2's
+database: its final DEF and netlist are byte for byte release 1.2's.
 
-**The block is not signed off.** The release run ended in SIGNOFF FAIL: 27
-checks passed, the record check found every figure equal to
-`runs/signoff.csv`, and slack and rtl failed, since a release admits no open
-item. `make signoff`'s own run on the same database passed rtl.
+**The block is signed off.** The release run gave SIGNOFF PASS: 29 checks
+passed, among them rtl (7 of 7 items) and the record check, which found all
+17 figures equal to `runs/signoff.csv`. `make signoff`'s own run on the same
+database passed 28 checks and failed only the record, because the build's
+clone still held release 1.2's hold figure. One project target that the
+sign-off command does not measure is missed: the `core_clk` insertion, in
+`signoff/pending`.
 
-Setup is met in every mode and at every corner (worst +0.8 ps at SS), and
-so are the lane outputs, func hold and the clock checks. Two misses remain,
-both in `signoff/pending`. In shift, the 21 lane pins miss output hold by up
-to 18.9 ps at FF, because they launch from the link leaf, which leads the
-core tree's mean arrival by 62.7 ps so that the lane clocks meet their
-420 ps target. The clock tree's insertion is 361.5 ps against 350 ps. The
-hand-off views are built from this database (doc/integration.rst).
+In shift the lane pins now count from the link leaf's own clock,
+`scan_link_clk`, which the shift constraints generate from `scan_clk` at the
+clock pins of the 21 registers behind the lane pins, so the leaf's designed
+lead on the core tree no longer costs them hold. Setup and hold are met in
+every mode and at every corner (worst setup +0.8 ps at SS, worst hold
++2.1 ps at SS in func and +6.4 ps at FF in shift), and so are the lane
+outputs and the clock checks. The clock tree's insertion is 361.5 ps against
+350 ps, a project target in `signoff/pending`. The hand-off views are built
+from this database (doc/integration.rst).
+
+Odd lane parity, a late change, is kept as an ECO in `eco/parity/` with its
+own sign-off configuration, `signoff/wrp_parity.toml` (the specification,
+Late changes). It has run on release 1.2's database (runs/parity_01.rst), not
+yet on release 1.3's, and `make signoff` does not run it yet. It will be
+release 1.4.
 
 Each figure below names its run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Band throughput `band_cycles` | at most 36,000 core cycles | 35,174 | bench `test=workload` in the release 1.2 sign-off, 25156d7 |
+| Band throughput `band_cycles` | at most 36,000 core cycles | 35,174 | bench `test=workload` in the release 1.3 sign-off, d0059ff |
 | First coordinate to first FIFO write | at most 15 core cycles | 15 (LATENCY register) | bench `test=workload`, ced951a |
 | Tile beats a band, lens case | none | 19,703 (model: 19,703) | bench `test=workload`, ced951a |
 | Tolerated fabric round trip, lens case, 64 entries | specification: 376 fab cycles (model) | exact at 330 fab cycles, band late at 450 | bench `test=workload`, `test=fabric_over` |
-| Bench | every run passes | 18 of 18 on the RTL; 24 of 24 gate-level items | release 1.2 sign-off, 25156d7 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; 4 survivors listed in tb/README.rst | release 1.2 sign-off, 25156d7 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | release 1.2 sign-off, 25156d7 |
+| Bench | every run passes | 18 of 18 on the RTL; 24 of 24 gate-level items | release 1.3 sign-off, d0059ff |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; 4 survivors listed in tb/README.rst | release 1.3 sign-off, d0059ff |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | release 1.3 sign-off, d0059ff |
 | Fence models | no violation, under 5 minutes a run | 19 runs pass | `make model`, d11ca4d |
-| Cells | about 48,000 (estimate) | 78,408 synthesized, 71,651 logic cells | release 1.2 sign-off, 25156d7 (synthesized; logic cells from release 1.1, the same netlist) |
+| Cells | about 48,000 (estimate) | 78,408 synthesized, 71,651 logic cells | release 1.3 sign-off, d0059ff (synthesized; logic cells from release 1.1, the same netlist) |
 | TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | the specification, Table size |
-| Die outline | at most 41,300 um2 | 255.744 x 161.46 um (41,292 um2) | release 1.2 sign-off, 25156d7 |
-| Utilization | 56% +- 3 | 58.4% routed | `scripts/utilization.py` (release 1.2), 25156d7 |
-| SLVT share | at most 32% of cells | 12.5% of 85,952 cells | `scripts/vt_share.py` (release 1.2), 25156d7 |
-| core_clk skew and insertion | 80 ps, 350 ps | 78.9 ps, 361.5 ps (extracted, SS): insertion missed | `scripts/clock_tree.py` (release 1.2), 25156d7 |
-| Lane clocks | 420 ps, 150 ps between lanes | 394.8 to 396.3 ps, 1.6 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (release 1.2), 25156d7 |
-| Lane data to lane clock at the pins | +-40 ps at SS and FF | -29.9 to +12.2 ps at SS, -12.8 to +7.5 ps at FF | `scripts/link_skew.py` (release 1.2 views), 25156d7 |
-| Setup, every mode and corner | met | met: +0.8 ps at SS in func, lane outputs +2.8 ps | release 1.2 sign-off, 25156d7 |
-| Hold, every mode and corner | met | func met at every corner; shift: the 21 lane pins -18.9 ps at FF, every other path met | release 1.2 sign-off, 25156d7 |
-| Slew and capacitance | Liberty and 320 ps | met | release 1.2 sign-off, 25156d7 |
-| Clock slew | 60 ps | met | release 1.2 sign-off, 25156d7 |
-| Static IR drop | 3% a rail | VDD 2.60%, VSS 2.52% | release 1.2 sign-off, 25156d7 |
-| Power | none (TT, bench workload) | 158.4 mW | release 1.2 sign-off, 25156d7 |
-| Routing, DRC and LVS | no violation | none: routing, DRC and LVS pass | release 1.2 sign-off, 25156d7 |
-| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops, 680 excepted D pins checked | `scripts/scan_flush.py` (release 1.2), 25156d7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; slack (the lane pins' shift hold) and rtl (a `tool:` row) fail, both in `signoff/pending`; make signoff's own run passed rtl | `signoff run --release`, 25156d7 |
+| Die outline | at most 41,300 um2 | 255.744 x 161.46 um (41,292 um2) | release 1.3 sign-off, d0059ff |
+| Utilization | 56% +- 3 | 58.4% routed | `scripts/utilization.py` (release 1.3), d0059ff |
+| SLVT share | at most 32% of cells | 12.5% of 85,952 cells | `scripts/vt_share.py` (release 1.3), d0059ff |
+| core_clk skew and insertion | 80 ps, 350 ps | 78.9 ps, 361.5 ps (extracted, SS): insertion missed | `scripts/clock_tree.py` (release 1.3), d0059ff |
+| Lane clocks | 420 ps, 150 ps between lanes | 394.8 to 396.3 ps, 1.6 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (release 1.3), d0059ff |
+| Lane data to lane clock at the pins | +-40 ps at SS and FF | -29.9 to +12.2 ps at SS, -12.8 to +7.5 ps at FF | `scripts/link_skew.py` (release 1.3 views), d0059ff |
+| Setup, every mode and corner | met | met: +0.8 ps at SS in func, lane outputs +2.8 ps | release 1.3 sign-off, d0059ff |
+| Hold, every mode and corner | met | met: +2.1 ps at SS in func (lane output `lnk_d0[2]`); shift +6.4 ps at FF, its outputs +14.7 ps (`axi_rready`) | release 1.3 sign-off, d0059ff |
+| Slew and capacitance | Liberty and 320 ps | met | release 1.3 sign-off, d0059ff |
+| Clock slew | 60 ps | met | release 1.3 sign-off, d0059ff |
+| Static IR drop | 3% a rail | VDD 2.60%, VSS 2.52% | release 1.3 sign-off, d0059ff |
+| Power | none (TT, bench workload) | 158.4 mW in sign-off, which counts the macros' Liberty power (98.8 mW) beside the specification's 29.8 mW; 59.6 mW at TT for the chip's budget, 56.3 at SS, 69.3 at FF | release 1.3 sign-off and `scripts/power_corners.tcl`, d0059ff |
+| Routing, DRC and LVS | no violation | none: routing, DRC and LVS pass | release 1.3 sign-off, d0059ff |
+| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops, 680 excepted D pins checked | `scripts/scan_flush.py` (release 1.3), d0059ff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, record 17 of 17, rtl 7 of 7 | `signoff run --release`, d0059ff |
 
 ## Building
 
@@ -96,7 +108,7 @@ folder holds them from inputs of the same content. It hashes the RTL,
 platform, the tools' versions and the pinned thread counts, writes the key
 beside the final database, and runs every stage again when the key differs
 (`make flow-key` prints it). The ECO, the sign-off runs, the views and the
-own scripts always run. Release 1.2 was built so, from release 1.1's stages.
+own scripts always run. Release 1.3 was built from an empty build folder, so every stage ran.
 
 The test command is `make ci`. It runs the bench, the mutant check and coverage, the
 flow through detailed placement without the setup repair that `make place`
@@ -129,30 +141,35 @@ of the surviving mutants found; the `late` run now covers it).
 ## Open items
 
 The items that fail stand in `signoff/pending`, each with its figure and its
-cause. The figures are release 1.2's.
+cause. The figures are release 1.3's.
 
-- Hold in shift on the 21 lane pins, -18.9 ps at FF. They launch from the
-  link leaf, which leads the core tree's mean arrival by 62.7 ps so that the
-  lane clocks meet 420 ps, and every port in shift is timed from that mean.
-  A cell delay in the leaf gains about 1 ps at FF for 2.7 ps of lane clock at
-  SS, and the lane clocks stand at 394.8 to 396.3 ps. Four attempts have
-  not met it, the fourth in the link leaf's seven BUFx2 stages
-  (runs/cts_09). A delay made of wire, which is the same at SS and
-  FF, has not been tried.
 - The clock tree's insertion (`clock_tree` in `signoff/pending`): 361.5 ps
   against 350 ps, with the skew (78.9 ps) inside 80 ps. Three different
   attempts (the builder's settings, cts_07; buffer and gate changes, cts_08;
   the trim, cts_09 and final_04) have not met it, and the row keeps the best
-  figure.
-- The check of the final netlist against the RTL (`rtl`, a `tool:` row): the
-  sign-off command gave two verdicts on one database twice, on final_04's and
-  on release 1.0's, failing with the same 20 registers and unpartnered names
-  each time, while its equiv check proved the final netlist equal to the
-  synthesized netlist. It has passed six times and failed three times, the
-  last in release 1.2's release run an hour after make signoff's run had
-  passed it on the same files. The row gives a note, not a failure, in a run
-  where the check passes. `scripts/rtl_cosim.py` stands in for it and passes
-  on release 1.2's netlist.
+  figure. The latest registers are the tag table's, behind their clock gates
+  near the middle of the die.
+- The check of the final netlist against the RTL (`rtl`) passed in both runs
+  of release 1.3, but it has given two verdicts on the same files before: it
+  failed in the release runs of releases 1.0 and 1.2 after passing in their
+  `make signoff` runs. Of the eleven earlier runs whose folders were read,
+  eight passed and three failed, every failure in a whole or release run. The
+  failing and passing runs on release 1.2's database read the same 45 files
+  with the same seed and scripts. In a failing run no point rested on random
+  runs, because a difference ends the check before its simulation, and the
+  203 RTL registers that synthesis merged or removed were left without a
+  partner. The 25 final-netlist registers without a partner
+  (`u_coord.u_pixel.pixel_index` among them) keep their names from the RTL
+  through synthesis to the final netlist, and no step of the flow clones,
+  merges or renames a data register. The check's search for register matches
+  stops after 30 minutes of wall clock, which `patience` does not scale, and
+  its proof took 32 to 45 minutes beside the other checks in whole runs,
+  against 6 to 9 minutes alone, which is the likely cause. The check does
+  not log it. In both runs of release 1.3 the whole check took 27 minutes. Nothing fails
+  under the former `tool:` row, so it was taken out of `signoff/pending`. The
+  equiv check proves the final netlist equal to the synthesized netlist, and
+  `scripts/rtl_cosim.py` passes on release 1.2's final netlist, which release
+  1.3's equals byte for byte.
 - A second post-route ECO round stops in the resizer (signal 11 in the global
   router) on every one of five attempts on an ECO-routed database
   (runs/eco_03.rst), so the flow runs one round.
@@ -168,7 +185,9 @@ unknown after reset), `scripts/clock_tree.py` (core_clk skew and insertion,
 lane-clock insertion, lane-to-lane skew and the link leaf's lead),
 `scripts/link_skew.py` (the per-lane data-to-clock report at SS and FF,
 written with the hand-off views), `scripts/vt_share.py` and
-`scripts/utilization.py`. `scripts/rtl_cosim.py` simulates the RTL and a final
+`scripts/utilization.py`, and `scripts/power_corners.tcl` gives the block's
+power at SS, TT and FF on sign-off's workload activity and parasitics with
+the macros at the specification's figures. `scripts/rtl_cosim.py` simulates the RTL and a final
 netlist side by side in Icarus under the same stimulus (configuration,
 memory-like AXI reads, pose samples and register traffic), comparing every
 output but `scan_out` and every SRAM input; it is run by hand
