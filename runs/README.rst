@@ -316,3 +316,12 @@ compares later runs with it.
      - 0 router violations after the ECO's second routing attempt; routing, DRC and LVS pass
      - 85,952 cells, 58.4% of the core
      - release run SIGNOFF PASS (29 pass; rtl 7 of 7; record 17 of 17); make signoff run SIGNOFF FAIL on the record alone (28 pass); final DEF and netlist equal release 1.2's; clock tree 78.9/361.5 ps (insertion missed, pending); link skew -29.9 to +12.2 ps
+   * - parity_02
+     - parity_01's ECO, unchanged, on release 1.3's final database; sign-off lock, design, bench, size, equiv, frozen, goals, placement, routing and slack
+     - +0.8 at SS, extracted
+     - 0
+     - met (worst +2.1, lane output hold at SS)
+     - 
+     - 0 router violations after the ECO's reroute (10 nets, 87,736 held nets unchanged)
+     - 3 cells added, 0 removed, resized or moved
+     - SIGNOFF PARTIAL, 10 of 10 checks passed; the same change as parity_01; not released

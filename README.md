@@ -47,9 +47,10 @@ from this database (doc/integration.rst).
 
 Odd lane parity, a late change, is kept as an ECO in `eco/parity/` with its
 own sign-off configuration, `signoff/wrp_parity.toml` (the specification,
-Late changes). It has run on release 1.2's database (runs/parity_01.rst), not
-yet on release 1.3's, and `make signoff` does not run it yet. It will be
-release 1.4.
+Late changes). It has run on release 1.2's and release 1.3's databases
+(runs/parity_01.rst, runs/parity_02.rst: 3 cells added, 10 nets rerouted, and
+every check run passed), but not through `make signoff`, which does not run
+it yet. It will be release 1.4.
 
 Each figure below names its run and the commit that made it.
 
