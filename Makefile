@@ -7,7 +7,8 @@ THREADS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: help ci function early floorplan-check model signoff test place-landing views own-checks eco eco-parity parity-sources parity-synth
+.PHONY: help ci function early floorplan-check model signoff test place-landing views view-set own-checks eco eco-parity \
+	parity-sources parity-synth
 
 help:
 	@echo "make ci         landing checks: function, flow to placement, early sign-off, floorplan check"
@@ -15,7 +16,8 @@ help:
 	@echo "make model      Murphi models of the fence"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make signoff    every stage to GDS, the whole sign-off, the views and the own scripts"
-	@echo "make views      hand-off views and the link report from the final database and sign-off's parasitics"
+	@echo "make views      hand-off views and the link report of the released database (FLOW_VARIANT-eco), from its"
+	@echo "                final database and sign-off's parasitics; VIEWS_OF=parity gives those of the odd-parity ECO"
 	@echo "make eco-parity odd lane parity on base-eco's database (after make parity-sources and parity-synth)"
 
 # Check the RTL and bench
@@ -108,7 +110,17 @@ define timing_model
 	cp $(FLOW_RESULTS)-views-$(1)/wrp_$(1).lib $(VIEWS)/wrp_$(3).lib
 endef
 
+# make views builds the views of the released database, FLOW_VARIANT-eco, judged in build/signoff/wrp, into
+# build/views; VIEWS_OF=parity builds those of the odd-parity ECO on it, judged in build/signoff/wrp-parity, into
+# build/views-parity. view-set builds the views of FLOW_VARIANT itself.
+VIEWS_OF ?= eco
+
 views:
+	@case "$(VIEWS_OF)" in eco|parity) ;; *) echo "views: VIEWS_OF is eco or parity, not $(VIEWS_OF)"; exit 1;; esac
+	$(MAKE) --no-print-directory view-set VIEWS_OF= \
+		$(if $(filter parity,$(VIEWS_OF)),FLOW_VARIANT=$(PARITY_VARIANT) SIGNOFF_OUT=$(PARITY_SIGNOFF_OUT) VIEWS=build/views-parity,FLOW_VARIANT=$(ECO_VARIANT))
+
+view-set:
 	@for file in $(VIEW_INPUTS); do \
 		test -s $$file || { echo "views: no $$file (needs the final stage and a sign-off run)"; exit 1; }; \
 	done
@@ -261,18 +273,48 @@ own-checks:
 	exit $$status
 
 # Every stage to GDS, the post-route ECO, the sign-off command, the views with the link report, and the own
-# scripts. The ECO round is timed with the parasitics that the sign-off command extracts from the routed
-# database (its parasitics check alone), and the whole sign-off then judges the ECO's database, FLOW_VARIANT-eco.
-# The views come after sign-off because their parasitics are the ones that it extracted. Every verdict is given.
+# scripts, for the released database and then for the odd-parity ECO on it. The ECO round is timed with the
+# parasitics that the sign-off command extracts from the routed database (its parasitics check alone), and the
+# whole sign-off then judges the ECO's database, FLOW_VARIANT-eco. The views come after sign-off because their
+# parasitics are the ones that it extracted. The patched RTL is synthesized beside the first parasitics run.
+# Once FLOW_VARIANT-eco is judged, its views and own scripts run beside the parity ECO and that ECO's own
+# sign-off (signoff/wrp_parity.toml), and the ECO's views and own scripts then run side by side. Each branch
+# beside the main one writes a log that is printed when it ends. Every verdict is given.
 # The key of the stages to the final database is written first (stage reuse, above).
 PRE_ECO_OUT = $(SIGNOFF_OUT)-pre-eco
+PARITY_CONFIG = signoff/wrp_parity.toml
+PARITY_SIGNOFF_OUT = build/signoff/wrp-parity
+PARITY_OWN = build/signoff-own-parity
+BRANCH_LOGS = build/logs
 
 signoff: final
 	echo $(flow_key) > $(FLOW_KEY_FILE)
-	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(THREADS) --out $(PRE_ECO_OUT)
-	$(MAKE) --no-print-directory eco SIGNOFF_OUT=$(PRE_ECO_OUT)
+	rm -rf $(BRANCH_LOGS) && mkdir -p $(BRANCH_LOGS)
+	{ $(MAKE) --no-print-directory parity-sources && $(MAKE) --no-print-directory parity-synth; } \
+		> $(BRANCH_LOGS)/parity_synth.log 2>&1 & \
+	synth=$$!; status=0; \
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(THREADS) --out $(PRE_ECO_OUT) && \
+	$(MAKE) --no-print-directory eco SIGNOFF_OUT=$(PRE_ECO_OUT) || status=1; \
+	wait $$synth || { echo "signoff: the patched sources or their synthesis failed"; status=1; }; \
+	cat $(BRANCH_LOGS)/parity_synth.log; \
+	test $$status = 0 || exit 1
 	status=0; \
 	signoff run $(CONFIG) -D variant=$(ECO_VARIANT) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	test -s $(PARASITICS)/SS.spef || { echo "signoff: no parasitics from $(ECO_VARIANT)'s sign-off"; exit 1; }; \
+	{ s=0; $(MAKE) --no-print-directory views || s=1; $(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) || s=1; \
+		exit $$s; } > $(BRANCH_LOGS)/views_eco.log 2>&1 & \
+	branch=$$!; \
+	if $(MAKE) --no-print-directory eco-parity; then \
+		signoff run $(PARITY_CONFIG) -D variant=$(PARITY_VARIANT) -j $(THREADS) --out $(PARITY_SIGNOFF_OUT) || status=1; \
+		$(MAKE) --no-print-directory views VIEWS_OF=parity > $(BRANCH_LOGS)/views_parity.log 2>&1 & \
+		views=$$!; \
+		$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(PARITY_VARIANT) SIGNOFF_OUT=$(PARITY_SIGNOFF_OUT) \
+			OWN=$(PARITY_OWN) || status=1; \
+		wait $$views || status=1; \
+		cat $(BRANCH_LOGS)/views_parity.log; \
+	else \
+		echo "signoff: the parity ECO failed, so it was not judged"; status=1; \
+	fi; \
+	wait $$branch || status=1; \
+	cat $(BRANCH_LOGS)/views_eco.log; \
 	exit $$status
