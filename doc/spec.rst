@@ -1127,16 +1127,21 @@ while the link is disabled and as its first word after a core reset. On release
 1.2's netlist the parity bit reaches each launch flop through a NAND2 that
 the word flop's hold path shares, so the script gives each lane a copy of that
 gate, with the word input taken from the net of opposite polarity, and leaves
-the old gate to the hold path (runs/parity_01.rst). ``make signoff`` does not
-run the change yet. You build and judge it after the released database and a
-sign-off run on it exist:
+the old gate to the hold path (runs/parity_01.rst).
+
+``make signoff`` builds and judges the change after the released database:
+it synthesizes the patched RTL beside the first parasitics run, and once the
+released database is judged it runs the ECO on that database, judges it with
+``signoff/wrp_parity.toml`` and builds its views and own scripts. By hand,
+after the released database and a sign-off run on it exist:
 
 .. code-block:: text
 
     make parity-sources
     make parity-synth
     make eco-parity
-    signoff run signoff/wrp_parity.toml
+    signoff run signoff/wrp_parity.toml --out build/signoff/wrp-parity
+    make views VIEWS_OF=parity
 
 What was run
 ------------

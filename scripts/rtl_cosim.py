@@ -900,6 +900,9 @@ def main():
                                                  "configured and answered so that bands run")
     parser.add_argument("netlist", help="final netlist (OpenROAD write_verilog)")
     parser.add_argument("--work", default=os.path.join(root, "build", "rtl_cosim"), help="build folder")
+    parser.add_argument("--config", default="signoff/wrp.toml",
+                        help="sign-off configuration whose design file and macro models give the RTL "
+                             "(signoff/wrp_parity.toml: the patched RTL of the odd-parity ECO)")
     parser.add_argument("--bands", type=int, default=3, help="bands that must start and leave on the link")
     parser.add_argument("--cycles", type=int, help="cycles of the main clock (default: the bands and a reset tail)")
     parser.add_argument("--seed", type=int, default=1)
@@ -921,11 +924,14 @@ def main():
             os.remove(os.path.join(work, stale))
 
     # Read the project's design, macro and clock settings
-    design = json.loads(read_project("design.json"))
-    signoff = tomllib.loads(read_project(f"signoff/{design['top']}.toml"))
+    signoff = tomllib.loads(read_project(options.config))
+    if "design" not in signoff:
+        fail(f"{options.config} names no design file")
+    design = json.loads(read_project(signoff["design"]))
+    progress(f"configuration {options.config}, design {signoff['design']}")
     macro_entries = signoff.get("macro", [])
     if not macro_entries:
-        fail(f"no [[macro]] in signoff/{design['top']}.toml")
+        fail(f"no [[macro]] in {options.config}")
     for entry in macro_entries:
         entry["model"] = [os.path.join(root, path) for path in entry["model"]]
         for path in entry["model"]:
