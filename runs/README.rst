@@ -325,3 +325,12 @@ compares later runs with it.
      - 0 router violations after the ECO's reroute (10 nets, 87,736 held nets unchanged)
      - 3 cells added, 0 removed, resized or moved
      - SIGNOFF PARTIAL, 10 of 10 checks passed; the same change as parity_01; not released
+   * - parity_03
+     - the whole sign-off of signoff/wrp_parity.toml with --record on parity_02's database; its views; rtl_cosim.py on the patched RTL
+     - +0.8 at SS, extracted
+     - 0
+     - met (worst +2.1, lane output hold at SS)
+     - 
+     - routing, DRC and LVS pass
+     - 3 cells added, 0 removed, resized or moved
+     - SIGNOFF PASS, 29 passed, rtl 7 of 7; wrp-parity figures recorded; views checked, link skew -29.9 to +12.2 ps; rtl_cosim passes, and fails on the frozen RTL (lnk_dN[5])

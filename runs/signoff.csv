@@ -14,3 +14,18 @@ wrp,setup_slack_ns,0.000775
 wrp,synth_cells,78408
 wrp,timed_endpoints,63153
 wrp,wire_length_um,697781
+wrp-parity,bench_band_cycles,35174
+wrp-parity,cell_area_um2,13053.2
+wrp-parity,core_area_um2,39508.8
+wrp-parity,die_area_um2,41292.4
+wrp-parity,excepted_endpoints,2464
+wrp-parity,exceptions,17
+wrp-parity,hold_slack_ns,0.002077
+wrp-parity,max_delays_ns,0.8417
+wrp-parity,multicycles,-1
+wrp-parity,period_ns,0.8417
+wrp-parity,power_mw,158.37
+wrp-parity,setup_slack_ns,0.000775
+wrp-parity,synth_cells,78481
+wrp-parity,timed_endpoints,63153
+wrp-parity,wire_length_um,697782
