@@ -385,5 +385,6 @@ testbench run.
        fail on the frozen RTL with words 000 000 000), ``reset_reg`` and
        ``late`` (0x800 on each lane while disabled), ``late`` and
        ``late_edge`` (black with de 1), and sign-off's slack check in shift
-       on the ECO database (runs/parity_01.rst). The scan flush has not been
-       run on that database.
+       on the ECO database (runs/parity_01.rst). ``scripts/scan_flush.py``
+       shifted all 16 chains of release 1.4's final netlist
+       (runs/release_1_4.rst).

@@ -5,7 +5,8 @@ Each run that decided something has a record here. Figures are at SS 0.63 V
 100 C in func with placement parasitics unless the record says otherwise.
 ``signoff.csv`` is generated: ``signoff run --record`` wrote it from release
 1.0's database (runs/release_1_0.rst), and the sign-off command's record check
-compares later runs with it.
+compares later runs with it. Its ``wrp-parity`` rows, for the parity ECO's
+configuration, were written by parity_03's run.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +335,12 @@ compares later runs with it.
      - routing, DRC and LVS pass
      - 3 cells added, 0 removed, resized or moved
      - SIGNOFF PASS, 29 passed, rtl 7 of 7; wrp-parity figures recorded; views checked, link skew -29.9 to +12.2 ps; rtl_cosim passes, and fails on the frozen RTL (lnk_dN[5])
+   * - release_1_4
+     - one make signoff from empty: release 1.3's database again, then the parity ECO on it, each judged, with views and own scripts; signoff run --release on both configurations
+     - +0.8 at SS, extracted
+     - 0
+     - met (worst +2.1, lane output hold at SS)
+     - 
+     - routing, DRC and LVS pass
+     - 3 cells added, 0 removed, resized or moved; 85,955 cells, 58.4% of the core
+     - both release runs SIGNOFF PASS (wrp 29 pass, wrp-parity 30 pass; rtl 7 of 7 and record 17 of 17 in each); release 1.3's database byte for byte again; ECO as parity_02, frozen and goals pass; timing and link skew as release 1.3; clock tree 78.9/361.5 ps (insertion missed, pending)

@@ -8,79 +8,82 @@ pose and pupil position extrapolated to the band's emission time, and sends
 the pixels to the display PHY over three DDR lanes. It is one flat block,
 `wrp`, in ASAP7 at 1188 MHz, with 20 SRAM macros.
 
-![Routed layout of release 1.3](runs/release_1_3.png)
+![Routed layout of release 1.4](runs/release_1_4.png)
 
-The picture is the routed database of release 1.3: the twelve tile-cache
+The picture is the routed database of release 1.4: the twelve tile-cache
 banks along the north edge, the basis and band-mesh memories along the south
 edge and the output FIFO at the east edge (slate), the red, green and blue
 bilinear filters' registers under their own banks, and the link (amber) at
-the east edge beside its pins.
+the east edge beside its pins. It is byte for byte release 1.3's picture,
+since the ECO's three cells do not show at its scale.
 
 ## State
 
-Release 1.3 is commit d0059ff (runs/release_1_3.rst). Its database was
-built by one `make signoff THREADS=13 ECO_CORES=14` from an empty build
-folder in a fresh clone of 280af5b (193.6 minutes), and judged by `signoff
-run signoff/wrp.toml --release` at d0059ff on that build folder. The two
-commits have the same RTL, constraints and flow for this database; d0059ff
-adds the documents, the record and the parity ECO's files, which the build
-does not use. It has release 1.2's RTL and flow and rebuilt release 1.2's
-database: its final DEF and netlist are byte for byte release 1.2's.
+Release 1.4 is commit 5e9d529 (runs/release_1_4.rst): odd lane parity,
+made as an ECO on release 1.3's final database (variant `base-eco-parity`)
+and judged by its own configuration, `signoff/wrp_parity.toml`. One `make
+signoff THREADS=13 ECO_CORES=14` built both from an empty build folder in a
+fresh clone of 6c16fdf (247.5 minutes): release 1.3's database, whose
+final DEF and netlist came out byte for byte as before, and then the ECO on
+it. The clone was moved to 5e9d529 during global routing; the two commits
+differ in documents, `scripts/rtl_cosim.py` and the parity record, which
+only the record check of the ECO's sign-off run reads. `signoff run --release` judged both configurations
+at 5e9d529 on that build folder.
 
-**The block is signed off.** The release run gave SIGNOFF PASS: 29 checks
-passed, among them rtl (7 of 7 items) and the record check, which found all
-17 figures equal to `runs/signoff.csv`. `make signoff`'s own run on the same
-database passed 28 checks and failed only the record, because the build's
-clone still held release 1.2's hold figure. One project target that the
-sign-off command does not measure is missed: the `core_clk` insertion, in
-`signoff/pending`.
+**The block is signed off.** Both release runs gave SIGNOFF PASS:
+`signoff/wrp.toml` 29 checks passed and `signoff/wrp_parity.toml` 30, each
+with rtl (7 of 7 items) and the record check (17 of 17 figures equal to
+`runs/signoff.csv`). `make signoff`'s own runs gave the same verdicts. One
+project target that the sign-off command does not measure is missed: the
+`core_clk` insertion, in `signoff/pending`.
 
-In shift the lane pins now count from the link leaf's own clock,
-`scan_link_clk`, which the shift constraints generate from `scan_clk` at the
-clock pins of the 21 registers behind the lane pins, so the leaf's designed
-lead on the core tree no longer costs them hold. Setup and hold are met in
-every mode and at every corner (worst setup +0.8 ps at SS, worst hold
-+2.1 ps at SS in func and +6.4 ps at FF in shift), and so are the lane
-outputs and the clock checks. The clock tree's insertion is 361.5 ps against
-350 ps, a project target in `signoff/pending`. The hand-off views are built
-from this database (doc/integration.rst).
+The ECO inverts each lane's parity bit on its way into the launch flop of
+`lnk_dN[5]`, so every word on the link has odd parity, the idle word of a
+disabled link is 0x800, and a lane stuck at 0 fails at its first word (the
+interface, Link). On this netlist no lone inverter gives that function, so
+each lane gets a copy of a NAND2x1: 3 cells added, none removed, resized or
+moved, 10 nets rerouted, and the wiring of the other 87,736 nets unchanged.
+Ports, pins, outline, placement, clock tree and the layers from V7 up are
+unchanged (sign-off's frozen check). Every setup and hold figure of sign-off
+reads as before the ECO, and the per-lane skew report gives the same offsets
+(-29.9 to +12.2 ps).
 
-Odd lane parity, a late change, is kept as an ECO in `eco/parity/` with its
-own sign-off configuration, `signoff/wrp_parity.toml` (the specification,
-Late changes). It has run on release 1.2's and release 1.3's databases
-(runs/parity_01.rst, runs/parity_02.rst: 3 cells added, 10 nets rerouted, and
-every check run passed), but not through `make signoff`, which does not run
-it yet. It will be release 1.4.
+Setup and hold are met in every mode and at every corner (worst setup
++0.8 ps at SS, worst hold +2.1 ps at SS in func and +6.4 ps at FF in shift),
+and so are the lane outputs and the clock checks. The clock tree's insertion
+is 361.5 ps against 350 ps, a project target in `signoff/pending`. `make
+views` builds release 1.3's hand-off views and `make views VIEWS_OF=parity`
+release 1.4's (doc/integration.rst).
 
 Each figure below names its run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Band throughput `band_cycles` | at most 36,000 core cycles | 35,174 | bench `test=workload` in the release 1.3 sign-off, d0059ff |
+| Band throughput `band_cycles` | at most 36,000 core cycles | 35,174 | bench `test=workload` in the release 1.4 sign-off (patched RTL), 5e9d529 |
 | First coordinate to first FIFO write | at most 15 core cycles | 15 (LATENCY register) | bench `test=workload`, ced951a |
 | Tile beats a band, lens case | none | 19,703 (model: 19,703) | bench `test=workload`, ced951a |
 | Tolerated fabric round trip, lens case, 64 entries | specification: 376 fab cycles (model) | exact at 330 fab cycles, band late at 450 | bench `test=workload`, `test=fabric_over` |
-| Bench | every run passes | 18 of 18 on the RTL; 24 of 24 gate-level items | release 1.3 sign-off, d0059ff |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; 4 survivors listed in tb/README.rst | release 1.3 sign-off, d0059ff |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | release 1.3 sign-off, d0059ff |
+| Bench | every run passes | 18 of 18 on the patched RTL; 24 of 24 gate-level items | release 1.4 sign-off, 5e9d529 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 on the patched RTL; 4 survivors listed in tb/README.rst | release 1.4 sign-off, 5e9d529 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches on the patched RTL | release 1.4 sign-off, 5e9d529 |
 | Fence models | no violation, under 5 minutes a run | 19 runs pass | `make model`, d11ca4d |
-| Cells | about 48,000 (estimate) | 78,408 synthesized, 71,651 logic cells | release 1.3 sign-off, d0059ff (synthesized; logic cells from release 1.1, the same netlist) |
+| Cells | about 48,000 (estimate) | 78,481 synthesized (patched RTL), 71,722 logic cells | release 1.4 sign-off, 5e9d529 |
 | TAG_ENTRIES | 32 to 64, nearest 48,000 cells while keeping the round trip | 64 | the specification, Table size |
-| Die outline | at most 41,300 um2 | 255.744 x 161.46 um (41,292 um2) | release 1.3 sign-off, d0059ff |
-| Utilization | 56% +- 3 | 58.4% routed | `scripts/utilization.py` (release 1.3), d0059ff |
-| SLVT share | at most 32% of cells | 12.5% of 85,952 cells | `scripts/vt_share.py` (release 1.3), d0059ff |
-| core_clk skew and insertion | 80 ps, 350 ps | 78.9 ps, 361.5 ps (extracted, SS): insertion missed | `scripts/clock_tree.py` (release 1.3), d0059ff |
-| Lane clocks | 420 ps, 150 ps between lanes | 394.8 to 396.3 ps, 1.6 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (release 1.3), d0059ff |
-| Lane data to lane clock at the pins | +-40 ps at SS and FF | -29.9 to +12.2 ps at SS, -12.8 to +7.5 ps at FF | `scripts/link_skew.py` (release 1.3 views), d0059ff |
-| Setup, every mode and corner | met | met: +0.8 ps at SS in func, lane outputs +2.8 ps | release 1.3 sign-off, d0059ff |
-| Hold, every mode and corner | met | met: +2.1 ps at SS in func (lane output `lnk_d0[2]`); shift +6.4 ps at FF, its outputs +14.7 ps (`axi_rready`) | release 1.3 sign-off, d0059ff |
-| Slew and capacitance | Liberty and 320 ps | met | release 1.3 sign-off, d0059ff |
-| Clock slew | 60 ps | met | release 1.3 sign-off, d0059ff |
-| Static IR drop | 3% a rail | VDD 2.60%, VSS 2.52% | release 1.3 sign-off, d0059ff |
-| Power | none (TT, bench workload) | 158.4 mW in sign-off, which counts the macros' Liberty power (98.8 mW) beside the specification's 29.8 mW; 59.6 mW at TT for the chip's budget, 56.3 at SS, 69.3 at FF | release 1.3 sign-off and `scripts/power_corners.tcl`, d0059ff |
-| Routing, DRC and LVS | no violation | none: routing, DRC and LVS pass | release 1.3 sign-off, d0059ff |
-| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops, 680 excepted D pins checked | `scripts/scan_flush.py` (release 1.3), d0059ff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, record 17 of 17, rtl 7 of 7 | `signoff run --release`, d0059ff |
+| Die outline | at most 41,300 um2 | 255.744 x 161.46 um (41,292 um2) | release 1.4 sign-off, 5e9d529 |
+| Utilization | 56% +- 3 | 58.4% routed | `scripts/utilization.py` (release 1.4), 5e9d529 |
+| SLVT share | at most 32% of cells | 12.5% of 85,955 cells | `scripts/vt_share.py` (release 1.4), 5e9d529 |
+| core_clk skew and insertion | 80 ps, 350 ps | 78.9 ps, 361.5 ps (extracted, SS): insertion missed | `scripts/clock_tree.py` (release 1.4), 5e9d529 |
+| Lane clocks | 420 ps, 150 ps between lanes | 394.8 to 396.3 ps, 1.6 ps between lanes (extracted, SS) | `scripts/clock_tree.py` (release 1.4), 5e9d529 |
+| Lane data to lane clock at the pins | +-40 ps at SS and FF | -29.9 to +12.2 ps at SS, -12.8 to +7.5 ps at FF | `scripts/link_skew.py` (release 1.4 views), 5e9d529 |
+| Setup, every mode and corner | met | met: +0.8 ps at SS in func, lane outputs +2.8 ps | release 1.4 sign-off, 5e9d529 |
+| Hold, every mode and corner | met | met: +2.1 ps at SS in func (lane output `lnk_d0[2]`); shift +6.4 ps at FF, its outputs +14.7 ps (`axi_rready`) | release 1.4 sign-off, 5e9d529 |
+| Slew and capacitance | Liberty and 320 ps | met | release 1.4 sign-off, 5e9d529 |
+| Clock slew | 60 ps | met | release 1.4 sign-off, 5e9d529 |
+| Static IR drop | 3% a rail | VDD 2.60%, VSS 2.52% | release 1.4 sign-off, 5e9d529 |
+| Power | none (TT, bench workload) | 158.4 mW in sign-off, which counts the macros' Liberty power (98.8 mW) beside the specification's 29.8 mW; 59.6 mW at TT for the chip's budget, 56.3 at SS, 69.3 at FF | release 1.4 sign-off, 5e9d529, and `scripts/power_corners.tcl`, 5e9d529 |
+| Routing, DRC and LVS | no violation | none: routing, DRC and LVS pass | release 1.4 sign-off, 5e9d529 |
+| Scan chains | 16, shift on the final netlist | 16 of 16 shift, 14,384 scan flops, 680 excepted D pins checked | `scripts/scan_flush.py` (release 1.4), 5e9d529 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on both configurations: wrp-parity 30 passed, wrp 29 passed, each with record 17 of 17 and rtl 7 of 7 | `signoff run --release`, 5e9d529 |
 
 ## Building
 
@@ -92,11 +95,15 @@ Verilator, Icarus Verilog for the own scan and four-state scripts, and for `make
     make model       # the Murphi models of the fence
     make place       # synthesis, floorplan, power grid and placement
     make signoff     # every stage to GDS, sign-off's parasitics, the post-route ECO (make eco), the sign-off
-                     # command on the ECO's database (variant base-eco), the hand-off views and the own scripts
-    make views       # the hand-off views alone, from the final database and a finished sign-off run
+                     # command on the ECO's database (variant base-eco), the hand-off views and the own scripts;
+                     # then the odd-parity ECO on that database (make eco-parity, variant base-eco-parity),
+                     # its sign-off (signoff/wrp_parity.toml), its views and its own scripts
+    make views       # the hand-off views alone, from the final database and a finished sign-off run;
+                     # VIEWS_OF=parity gives those of the odd-parity ECO
     make ci          # the landing checks
 
-`make views` writes `build/views/`: the GDS, a LEF abstract, Liberty timing
+`make views` writes `build/views/` (`make views VIEWS_OF=parity`:
+`build/views-parity/`, from the parity ECO's database and its sign-off run): the GDS, a LEF abstract, Liberty timing
 models at SS, TT and FF (each written in a session of its own), the netlist
 with scan, the SPEF that sign-off extracted at each corner, stand-alone SDCs
 for func and shift with the port references written out as numbers, and the
@@ -142,7 +149,8 @@ of the surviving mutants found; the `late` run now covers it).
 ## Open items
 
 The items that fail stand in `signoff/pending`, each with its figure and its
-cause. The figures are release 1.3's.
+cause. The figures are release 1.4's, and release 1.3's database gives the
+same.
 
 - The clock tree's insertion (`clock_tree` in `signoff/pending`): 361.5 ps
   against 350 ps, with the skew (78.9 ps) inside 80 ps. Three different
@@ -150,8 +158,9 @@ cause. The figures are release 1.3's.
   the trim, cts_09 and final_04) have not met it, and the row keeps the best
   figure. The latest registers are the tag table's, behind their clock gates
   near the middle of the die.
-- The check of the final netlist against the RTL (`rtl`) passed in both runs
-  of release 1.3, but it has given two verdicts on the same files before: it
+- The check of the final netlist against the RTL (`rtl`) passed in every run
+  of releases 1.3 and 1.4 (six runs; in release 1.4's it took 27 to 37
+  minutes), but it has given two verdicts on the same files before: it
   failed in the release runs of releases 1.0 and 1.2 after passing in their
   `make signoff` runs. Of the eleven earlier runs whose folders were read,
   eight passed and three failed, every failure in a whole or release run. The
@@ -170,7 +179,8 @@ cause. The figures are release 1.3's.
   under the former `tool:` row, so it was taken out of `signoff/pending`. The
   equiv check proves the final netlist equal to the synthesized netlist, and
   `scripts/rtl_cosim.py` passes on release 1.2's final netlist, which release
-  1.3's equals byte for byte.
+  1.3's equals byte for byte, and, with the patched RTL, on release 1.4's
+  (runs/parity_03.rst).
 - A second post-route ECO round stops in the resizer (signal 11 in the global
   router) on every one of five attempts on an ECO-routed database
   (runs/eco_03.rst), so the flow runs one round.
@@ -192,4 +202,5 @@ the macros at the specification's figures. `scripts/rtl_cosim.py` simulates the 
 netlist side by side in Icarus under the same stimulus (configuration,
 memory-like AXI reads, pose samples and register traffic), comparing every
 output but `scan_out` and every SRAM input; it is run by hand
-(`python3 scripts/rtl_cosim.py NETLIST --work FOLDER`).
+(`python3 scripts/rtl_cosim.py NETLIST --work FOLDER`, with `--config
+signoff/wrp_parity.toml` for the odd-parity ECO's patched RTL).
