@@ -126,7 +126,7 @@ def pack_pixel(red, green, blue):
 
 def lane_word(value, sync):
     word = (sync & 1) << 10 | (value & 0x3FF)
-    parity = bin(word).count("1") & 1
+    parity = (bin(word).count("1") & 1) ^ 1
     return parity << 11 | word
 
 

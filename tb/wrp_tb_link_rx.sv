@@ -36,8 +36,8 @@ module wrp_tb_link_rx (
       fail("link clocks or data not low while the core is in reset");
   end
 
-  function automatic bit parity_even(logic [11:0] word);
-    return ^word == 1'b0;
+  function automatic bit parity_odd(logic [11:0] word);
+    return ^word == 1'b1;
   endfunction
 
   // Candidates of a band from the timed sample: dt from its arrival to the link start of line 8, and
@@ -174,7 +174,7 @@ module wrp_tb_link_rx (
     bit want_de;
     int value;
     rx_pixels++;
-    if (!parity_even(red) || !parity_even(green) || !parity_even(blue))
+    if (!parity_odd(red) || !parity_odd(green) || !parity_odd(blue))
       fail($sformatf("link parity error, words %h %h %h", red, green, blue));
     hsync = red[10];
     vsync = green[10];
@@ -184,7 +184,7 @@ module wrp_tb_link_rx (
 
     if (!rx_locked) begin
       if (band_open) band_open = 0;
-      if (rx_expect_idle && (red != 0 || green != 0 || blue != 0))
+      if (rx_expect_idle && (red != 12'h800 || green != 12'h800 || blue != 12'h800))
         fail($sformatf("link data %h %h %h while the block is disabled", red, green, blue));
       if (!rx_want_lock) begin
         seen_vsync = 0;
@@ -229,18 +229,23 @@ module wrp_tb_link_rx (
     if (rx_h == h_active - 1 && rx_v % 16 == 15) close_band();
   endfunction
 
-  // Sample each unit interval in its middle, on the forwarded clock
+  // Sample each unit interval in its middle, on the forwarded clock. A word is judged only if the core reset
+  // was high at every core_clk edge from its rise to its sample, so the first word after a reset is checked
+  // and a word that a reset cuts short is not. The margin of one covers reset_cycle being taken before or
+  // after the top counts the same edge.
   initial begin
     logic [5:0] high0;
     logic [5:0] high1;
     logic [5:0] high2;
     realtime rise;
     realtime fall;
+    longint rise_cycle;
     bit clocks_ok;
     forever begin
       @(posedge lnk_clk0);
       rise = $realtime;
       #(core_half_ns);
+      rise_cycle = cycle;
       high0 = lnk_d0;
       high1 = lnk_d1;
       high2 = lnk_d2;
@@ -249,7 +254,7 @@ module wrp_tb_link_rx (
       fall = $realtime;
       #(core_half_ns);
       clocks_ok = clocks_ok && !lnk_clk1 && !lnk_clk2;
-      if (cycle - reset_cycle > 8 && fall - rise < 3.0 * core_half_ns && (cycle >= rx_quiet_until || rx_locked)) begin
+      if (reset_cycle < rise_cycle - 1 && fall - rise < 3.0 * core_half_ns && (cycle >= rx_quiet_until || rx_locked)) begin
         if (!clocks_ok) fail("lane clocks differ");
         take_pixel({high0, lnk_d0}, {high1, lnk_d1}, {high2, lnk_d2});
       end
