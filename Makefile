@@ -7,8 +7,7 @@ THREADS ?= 8
 
 -include flow/Makefile.flow
 
-.PHONY: help ci function early floorplan-check model signoff test place-landing views view-set own-checks eco eco-parity \
-	parity-sources parity-synth
+.PHONY: help ci function early floorplan-check model signoff test place-landing views view-set own-checks eco
 
 help:
 	@echo "make ci         landing checks: function, flow to placement, early sign-off, floorplan check"
@@ -17,8 +16,7 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make signoff    every stage to GDS, the whole sign-off, the views and the own scripts"
 	@echo "make views      hand-off views and the link report of the released database (FLOW_VARIANT-eco), from its"
-	@echo "                final database and sign-off's parasitics; VIEWS_OF=parity gives those of the odd-parity ECO"
-	@echo "make eco-parity odd lane parity on base-eco's database (after make parity-sources and parity-synth)"
+	@echo "                final database and sign-off's parasitics"
 
 # Check the RTL and bench
 test:
@@ -111,14 +109,9 @@ define timing_model
 endef
 
 # make views builds the views of the released database, FLOW_VARIANT-eco, judged in build/signoff/wrp, into
-# build/views; VIEWS_OF=parity builds those of the odd-parity ECO on it, judged in build/signoff/wrp-parity, into
-# build/views-parity. view-set builds the views of FLOW_VARIANT itself.
-VIEWS_OF ?= eco
-
+# build/views. view-set builds the views of FLOW_VARIANT itself.
 views:
-	@case "$(VIEWS_OF)" in eco|parity) ;; *) echo "views: VIEWS_OF is eco or parity, not $(VIEWS_OF)"; exit 1;; esac
-	$(MAKE) --no-print-directory view-set VIEWS_OF= \
-		$(if $(filter parity,$(VIEWS_OF)),FLOW_VARIANT=$(PARITY_VARIANT) SIGNOFF_OUT=$(PARITY_SIGNOFF_OUT) VIEWS=build/views-parity,FLOW_VARIANT=$(ECO_VARIANT))
+	$(MAKE) --no-print-directory view-set FLOW_VARIANT=$(ECO_VARIANT)
 
 view-set:
 	@for file in $(VIEW_INPUTS); do \
@@ -190,66 +183,6 @@ eco:
 	done
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) do-finish do-gds
 
-# Odd lane parity, a late change made as an ECO. rtl/, tb/ and model/ stay as frozen, and the patches in
-# eco/parity/ are applied to a fresh copy here. The copy's design.json names the patched rtl/, tb/ and model
-# files. The bench opens its case as tests/cases/lens_mesh from the root, so the data glob stays as it is.
-# PARITY_PATCHES=tb with another PARITY folder builds the patched bench around the frozen RTL.
-PARITY ?= build/eco/parity
-PARITY_PATCHES ?= rtl tb model
-
-parity-sources:
-	rm -rf $(PARITY)/src && mkdir -p $(PARITY)/src
-	cp -r rtl tb model tests $(PARITY)/src/
-	for part in $(PARITY_PATCHES); do \
-		echo "parity-sources: applying eco/parity/$$part.patch"; \
-		patch -d $(PARITY)/src -p1 --no-backup-if-mismatch --forward --batch < eco/parity/$$part.patch || exit 1; \
-	done
-	python3 -c 'import re, sys; print(re.sub(r"(?<=\")(rtl|tb|model)/", sys.argv[1] + r"/\1/", open("design.json").read()), end="")' \
-		$(PARITY)/src > $(PARITY)/design.json
-
-# Synthesis of the patched RTL with the flow's own synthesis stage, as the variant parity-synth. The flow
-# takes its sources from the root's design.json, so the patched list is passed in their place.
-PARITY_SYNTH = $(FLOW_WORK)/results/asap7/wrp/parity-synth
-PARITY_CORES ?= 2
-parity_rtl = $(shell python3 -c 'import json; print(" ".join("$(abspath .)/" + f for f in json.load(open("$(PARITY)/design.json"))["files"]))')
-
-parity-synth:
-	@test -s $(PARITY)/design.json || { echo "parity-synth: no $(PARITY)/design.json (run make parity-sources)"; exit 1; }
-	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=parity-synth
-	$(FLOW_MAKE) FLOW_VARIANT=parity-synth NUM_CORES=$(PARITY_CORES) VERILOG_FILES='$(parity_rtl)' synth
-	@grep -q 'u_link' $(PARITY_SYNTH)/1_2_yosys.v || { echo "parity-synth: $(PARITY_SYNTH)/1_2_yosys.v holds no link"; exit 1; }
-
-# Odd lane parity on the released database of PARITY_BASE, written as the variant PARITY_VARIANT and carried
-# to GDS. flow/eco_parity.tcl copies the gate through which each lane's parity bit reaches its launch flop,
-# legalizes the copies and routes the changed nets globally, and reports the launch flops with the
-# parasitics that sign-off extracted from that database. flow/eco_route.tcl then routes those nets in detail
-# and holds every other net's wiring, with the same attempts as the post-route ECO. The flow's last stages
-# read no netlist, but the own scripts read the variant's 1_2_yosys.v, so it is the patched synthesis.
-PARITY_BASE ?= $(ECO_VARIANT)
-PARITY_VARIANT = $(PARITY_BASE)-parity
-PARITY_FROM = $(FLOW_WORK)/results/asap7/wrp/$(PARITY_BASE)
-PARITY_RESULTS = $(FLOW_WORK)/results/asap7/wrp/$(PARITY_VARIANT)
-
-eco-parity:
-	@for file in $(PARITY_FROM)/6_final.odb $(PARITY_FROM)/6_final.sdc $(PARITY_SYNTH)/1_2_yosys.v \
-		$(PARASITICS)/SS.spef $(PARASITICS)/FF.spef; do \
-		test -s $$file || { echo "eco-parity: no $$file (needs $(PARITY_BASE)'s final database, a sign-off run on it and make parity-synth)"; exit 1; }; \
-	done
-	$(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(PARITY_VARIANT)
-	mkdir -p $(PARITY_RESULTS)
-	cp $(PARITY_SYNTH)/1_2_yosys.v $(PARITY_FROM)/6_final.odb $(PARITY_RESULTS)/
-	cp $(PARITY_FROM)/6_final.sdc $(PARITY_RESULTS)/5_route.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_CORES) $(FLOW_LATE) WRP_ECO_SPEF=$(abspath $(PARASITICS)) \
-		RUN_SCRIPT=$(abspath flow/eco_parity.tcl) RUN_LOG_NAME_STEM=5_4_eco_parity run
-	for attempt in 1 2 3; do \
-		released=$$(cat $(PARITY_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l); \
-		$(FLOW_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_CORES) $(FLOW_LATE) \
-			RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt run && break; \
-		test $$attempt -lt 3 && test $$(cat $(PARITY_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l) -gt $$released || exit 1; \
-		echo "eco-parity: attempt $$attempt blocked by held nets, starting again from the checkpoint"; \
-	done
-	$(FLOW_MAKE) FLOW_VARIANT=$(PARITY_VARIANT) NUM_CORES=$(PARITY_CORES) $(FLOW_LATE) do-finish do-gds
-
 # The project's own sign-off scripts, for the targets that the sign-off command does not measure, and the
 # block's power at SS, TT and FF on sign-off's workload activity and parasitics, with the macros at the
 # specification's figures
@@ -273,48 +206,25 @@ own-checks:
 	exit $$status
 
 # Every stage to GDS, the post-route ECO, the sign-off command, the views with the link report, and the own
-# scripts, for the released database and then for the odd-parity ECO on it. The ECO round is timed with the
-# parasitics that the sign-off command extracts from the routed database (its parasitics check alone), and the
-# whole sign-off then judges the ECO's database, FLOW_VARIANT-eco. The views come after sign-off because their
-# parasitics are the ones that it extracted. The patched RTL is synthesized beside the first parasitics run.
-# Once FLOW_VARIANT-eco is judged, its views and own scripts run beside the parity ECO and that ECO's own
-# sign-off (signoff/wrp_parity.toml), and the ECO's views and own scripts then run side by side. Each branch
-# beside the main one writes a log that is printed when it ends. Every verdict is given.
+# scripts. The ECO round is timed with the parasitics that the sign-off command extracts from the routed
+# database (its parasitics check alone), and the whole sign-off then judges the ECO's database, FLOW_VARIANT-eco.
+# The views come after sign-off because their parasitics are the ones that it extracted, and the own scripts
+# run beside them, with their log printed when they end. Every verdict is given.
 # The key of the stages to the final database is written first (stage reuse, above).
 PRE_ECO_OUT = $(SIGNOFF_OUT)-pre-eco
-PARITY_CONFIG = signoff/wrp_parity.toml
-PARITY_SIGNOFF_OUT = build/signoff/wrp-parity
-PARITY_OWN = build/signoff-own-parity
 BRANCH_LOGS = build/logs
 
 signoff: final
 	echo $(flow_key) > $(FLOW_KEY_FILE)
 	rm -rf $(BRANCH_LOGS) && mkdir -p $(BRANCH_LOGS)
-	{ $(MAKE) --no-print-directory parity-sources && $(MAKE) --no-print-directory parity-synth; } \
-		> $(BRANCH_LOGS)/parity_synth.log 2>&1 & \
-	synth=$$!; status=0; \
-	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(THREADS) --out $(PRE_ECO_OUT) && \
-	$(MAKE) --no-print-directory eco SIGNOFF_OUT=$(PRE_ECO_OUT) || status=1; \
-	wait $$synth || { echo "signoff: the patched sources or their synthesis failed"; status=1; }; \
-	cat $(BRANCH_LOGS)/parity_synth.log; \
-	test $$status = 0 || exit 1
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(THREADS) --out $(PRE_ECO_OUT)
+	$(MAKE) --no-print-directory eco SIGNOFF_OUT=$(PRE_ECO_OUT)
 	status=0; \
 	signoff run $(CONFIG) -D variant=$(ECO_VARIANT) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	test -s $(PARASITICS)/SS.spef || { echo "signoff: no parasitics from $(ECO_VARIANT)'s sign-off"; exit 1; }; \
-	{ s=0; $(MAKE) --no-print-directory views || s=1; $(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) || s=1; \
-		exit $$s; } > $(BRANCH_LOGS)/views_eco.log 2>&1 & \
-	branch=$$!; \
-	if $(MAKE) --no-print-directory eco-parity; then \
-		signoff run $(PARITY_CONFIG) -D variant=$(PARITY_VARIANT) -j $(THREADS) --out $(PARITY_SIGNOFF_OUT) || status=1; \
-		$(MAKE) --no-print-directory views VIEWS_OF=parity > $(BRANCH_LOGS)/views_parity.log 2>&1 & \
-		views=$$!; \
-		$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(PARITY_VARIANT) SIGNOFF_OUT=$(PARITY_SIGNOFF_OUT) \
-			OWN=$(PARITY_OWN) || status=1; \
-		wait $$views || status=1; \
-		cat $(BRANCH_LOGS)/views_parity.log; \
-	else \
-		echo "signoff: the parity ECO failed, so it was not judged"; status=1; \
-	fi; \
-	wait $$branch || status=1; \
-	cat $(BRANCH_LOGS)/views_eco.log; \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) > $(BRANCH_LOGS)/own_checks.log 2>&1 & \
+	own=$$!; \
+	$(MAKE) --no-print-directory views || status=1; \
+	wait $$own || status=1; \
+	cat $(BRANCH_LOGS)/own_checks.log; \
 	exit $$status

@@ -1096,52 +1096,29 @@ run of the block.
 Late changes
 ~~~~~~~~~~~~
 
-A functional change that comes after a release is made as an ECO on that
-release's final database, so that the frozen design still builds as it
-was released. ``rtl/``, ``tb/``, ``model/`` and the flow stay as they are, and
-``rtl/`` is locked, so the sign-off's lock check fails if it is edited. The
-change is kept in ``eco/NAME/`` as patches of the RTL, the bench and the model.
-``make`` applies them to a fresh copy under ``build/eco/NAME/`` and writes a
-``design.json`` there that names the patched files.
+A functional change that comes after a release can be made as an ECO on that
+release's final database, so that the frozen design still builds as it was
+released. ``rtl/``, ``tb/``, ``model/`` and the flow then stay as they are.
+The change is kept in ``eco/NAME/`` as patches of the RTL, the bench and the
+model, which ``make`` applies to a fresh copy under ``build/eco/NAME/``, with a
+``design.json`` there that names the patched files. The patched RTL is
+synthesized on its own, and that netlist is the change's ``files.synth``. The
+layout change is a script on the released final database that adds its cells
+in free space, with every placed cell locked, and routes only the nets whose
+pins it changes. Each change has its own sign-off configuration,
+``signoff/wrp_NAME.toml``, with the block's locked limits, a ``[frozen]``
+table that keeps the ports, pins, pin order, outline, placement, clock tree
+and the layers from V7 up, and goals on the cells and nets that the planned
+edit changes.
 
-The patched RTL is synthesized on its own by the flow's synthesis step, and
-that netlist is the change's ``files.synth``. The layout change is a script on
-the released final database. It adds its cells in free space, with every
-placed cell locked while the new ones are legalized, and stops if a placed cell
-has moved. It routes only the nets whose pins it changes and holds the wiring
-of every other net.
+A change that needs a new layout run is made in the RTL, which is then the new
+freeze, and the whole flow and sign-off run again.
 
-Each change has its own sign-off configuration, ``signoff/wrp_NAME.toml``,
-which includes the same locked limits as the block. Its ``[frozen]`` table
-starts from the released database and keeps the ports, pins, pin order,
-outline, placement and clock tree, and the layers from V7 up, which carry only
-the power mesh. Its goals on cells added, removed, resized and moved and on
-nets rerouted are written from the planned edit before the ECO runs, so an
-edit larger than planned fails. Coverage and mutants are run on the patched
-RTL.
-
-The first such change is odd lane parity (``eco/parity/``), which holds from
-release 1.4. The parity bit of each lane word is inverted on its way into its
-launch flop, so every word on the wires has odd parity. Every lane sends 0x800
-while the link is disabled and as its first word after a core reset. On release
-1.2's netlist the parity bit reaches each launch flop through a NAND2 that
-the word flop's hold path shares, so the script gives each lane a copy of that
-gate, with the word input taken from the net of opposite polarity, and leaves
-the old gate to the hold path (runs/parity_01.rst).
-
-``make signoff`` builds and judges the change after the released database:
-it synthesizes the patched RTL beside the first parasitics run, and once the
-released database is judged it runs the ECO on that database, judges it with
-``signoff/wrp_parity.toml`` and builds its views and own scripts. By hand,
-after the released database and a sign-off run on it exist:
-
-.. code-block:: text
-
-    make parity-sources
-    make parity-synth
-    make eco-parity
-    signoff run signoff/wrp_parity.toml --out build/signoff/wrp-parity
-    make views VIEWS_OF=parity
+Odd lane parity is in the RTL (``rtl/wrp_link.sv``). The ECO that first made
+it, on an earlier release's database, is kept in ``eco/parity/``,
+``flow/eco_parity.tcl`` and ``signoff/wrp_parity.toml``. These files are
+outside the build and the landing checks, and run at the commit that the
+README names.
 
 What was run
 ------------
