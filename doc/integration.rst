@@ -360,14 +360,18 @@ The AXI port is a read master with two IDs. The fabric must meet these rules.
 The round trip is the time from the AR handshake of a tile read to its R beat
 at the ports, under the block's own load. With TAG_ENTRIES at 64, every mesh
 inside the specification's mesh limits keeps its deadline at a round trip of
-up to 180 fab cycles (225 ns), and the lens case keeps its deadline up to 376
-fab cycles (471 ns) and its warp within 36,000 core cycles up to 158 fab
-cycles (198 ns). These are the reference model's figures, and the
-specification's section "Tolerated fabric round trip" derives them. The
-testbench's ``workload`` run in the sign-off of release 1.3 measured 35,174
-core cycles a band at a 125 ns round trip. The fabric requirement for a chip
-is therefore 225 ns, and the throughput limit of the meshes that the chip
-uses.
+up to 150 fab cycles (188 ns), a figure measured on the RTL with a margin of
+12% (the specification, Tolerated fabric round trip). It assumes that the
+fabric returns waiting ID 0 beats ahead of ID 1 beats. The block takes a mesh
+beat about every 8 fab cycles and holds ``axi_rready`` low meanwhile, so a
+fabric that returns ID 1 beats first can hold the tile reads behind up to 96
+mesh beats, about 770 fab cycles, at each warp start, and LEAD must then cover
+the band's first fetch including that wait. The lens case keeps its deadline
+up to 376 fab cycles (471 ns) and its warp within 36,000 core cycles up to 158
+fab cycles (198 ns), which are the reference model's figures. The testbench's
+``workload`` run in the sign-off of release 1.3 measured 35,174 core cycles a
+band at a 125 ns round trip. The fabric requirement for a chip is therefore
+188 ns, and the throughput limit of the meshes that the chip uses.
 
 Link
 ----

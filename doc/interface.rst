@@ -287,7 +287,8 @@ register, pushed after each accepted write and after each core reset. A write
 is acknowledged once no push is in flight, and its own push follows. The core
 applies a write within 16 ``reg_clk`` cycles of its acknowledge while both the
 core and register domains are out of reset, and it never applies a later write
-before an earlier one.
+before an earlier one. After a core reset the configuration is pushed again and
+applied within 16 ``reg_clk`` cycles of the release.
 
 While CTRL.enable is 1, writes to every configuration register other than CTRL
 are acknowledged and ignored, so you must write the timing, address and mesh
@@ -297,7 +298,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses on ``reg_addr``. Every register is 32 bits wide,
-and bits not listed read 0.
+and bits not listed read 0. Any other address, one that is not a multiple of 4
+included, is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +408,19 @@ and bits not listed read 0.
 
 STATUS.core_alive is 1 while the core domain is out of reset.
 STATUS.fab_alive is 1 while the core sees the fab domain out of reset.
-STATUS.axi_error is set by a read beat with a nonzero ``axi_rresp`` and stays
-set until a core reset. Every status register reads 0 while the core domain is
-in reset.
+STATUS.axi_error is set by a read beat with a nonzero ``axi_rresp``, except a
+beat of a read issued before a core reset, which is dropped. It stays set until
+a core reset. Every status register reads 0 while the core domain is in reset.
+
+In the core, core_alive falls within 2 ``core_clk`` cycles of the assertion of
+``core_rst_n`` and rises within 4 of its release. fab_alive falls within
+1 ``fab_clk`` and 3 ``core_clk`` cycles of the assertion of ``fab_rst_n`` and
+rises within 3 ``fab_clk`` and 3 ``core_clk`` cycles of its release. axi_error
+is set 3 ``core_clk`` cycles after the block moves the beat on from its read
+register, which is in the ``fab_clk`` cycle after the beat's handshake for a
+tile beat and up to 9 ``fab_clk`` cycles after it for a mesh beat. The age of
+a status read's value, given in `Requests that meet`_, comes on top of these
+delays.
 
 LATENCY is updated when a band's first output FIFO word is written, and
 BAND_CYCLES and FETCH_BEATS when its last word is written. The core domain
@@ -419,9 +431,10 @@ three, so read them after the band has ended if you need one band's figures.
 A band abandoned before one of these events leaves that register as it was.
 
 * BAND_CYCLES counts from the cycle in which the band's first coordinate is
-  issued to the cycle in which its last output FIFO word is written. It
-  includes every cycle in which output back-pressure held the pipeline, so you
-  measure the throughput with CTRL.bp_off set. The throughput limit is 36,000.
+  issued to the cycle in which its last output FIFO word is written, both
+  included. It includes every cycle in which output back-pressure held the
+  pipeline, so you measure the throughput with CTRL.bp_off set. The throughput
+  limit is 36,000.
 * LATENCY counts from the cycle in which the band's first coordinate is issued
   up to and including the cycle whose closing edge writes the band's first
   output FIFO word, which holds pixels 0 and 1. A band that starts without a
@@ -524,8 +537,8 @@ Pose sample
 A pose sample is accepted on ``fab_clk`` when ``pose_valid`` and
 ``pose_ready`` are both high. Samples cross into the core one at a time, and
 the core keeps the newest sample that it has taken. ``pose_ready`` is low from
-each accepted sample until the core has taken it, about 6 to 8 ``fab_clk``
-cycles.
+each accepted sample until the core has taken it, 6 to 8 ``fab_clk`` cycles,
+and at most 20 while an extrapolation runs.
 
 .. list-table::
    :header-rows: 1
@@ -690,10 +703,13 @@ is 1 while the lane clock is high). A word that an asserted core reset cuts
 short can carry a wrong parity.
 
 The panel counters h (pixels, 0 to H_TOTAL − 1) and v (lines, 0 to V_TOTAL − 1)
-advance once a lane clock period. A pixel is active while h < H_ACTIVE and
-v < V_ACTIVE, and de is 1 exactly then. hsync is 1 while HS_START ≤ h < HS_END
-and vsync while VS_START ≤ v < VS_END, both active high. In blanking the color
-bits are 0.
+advance once a lane clock period. The first unit interval of a position's word
+is launched 5 or 6 core cycles after the ``core_clk`` edge at which the
+counters reach that position, depending on the lane clock's phase when the
+core sees the enable. A pixel is active while h < H_ACTIVE and v < V_ACTIVE,
+and de is 1 exactly then. hsync is 1 while HS_START ≤ h < HS_END and vsync
+while VS_START ≤ v < VS_END, both active high. In blanking the color bits are
+0.
 
 .. list-table::
    :header-rows: 1
@@ -715,8 +731,9 @@ bits are 0.
      - toggling
 
 With CTRL.bp_off set, the pipeline never waits for the output FIFO and no band
-is abandoned, so the pixels on the link and LATE_COUNT are not meaningful. Use
-this mode only to measure BAND_CYCLES.
+is abandoned, so the pixels on the link and LATE_COUNT are not meaningful. A
+band that overruns delays the bands after it, and which of them are warped, and
+when their reads go out, is free. Use this mode only to measure BAND_CYCLES.
 
 Band sequence
 -------------
@@ -735,9 +752,14 @@ to 16b+15, and bands follow one another across frames.
   abandoned), and the FIFO is not almost full (at least 32 free pixel places).
   Its first pixels then reach the FIFO without a stall, and LATENCY reads 15.
 * The mesh blend for band b+1 starts at band b's warp start. For the first band
-  after enable it starts when the core sees the enable. The blend writes the
+  after enable it starts when the core sees the enable. If LEAD is more than
+  half the time from the enable to band 0's link start, band 0's warp start,
+  and band 1's blend start, come at that halfway point. The blend writes the
   band's mesh only after every reader of the previous band to use the same
-  half of the band mesh memory has finished with it.
+  half of the band mesh memory has finished with it. With a fabric inside the
+  round trip requirement (the specification, Tolerated fabric round trip), a
+  blend writes its last band mesh word at most 4,200 core cycles after it
+  starts.
 * A band whose mesh is not ready at its warp start, or whose warp start passed
   before the enable, is not warped and goes out black as a late band.
 
@@ -750,9 +772,12 @@ of each band carries a band mark with the band counter's two low bits, and the
 link drops words until it finds the mark of the band that it owes.
 
 When the core sees CTRL.enable fall, it stops the link and the pipeline at
-once, waits for the outstanding tile and mesh reads to return, and returns to
-its reset state. A write of CTRL.enable = 1 during that wait takes effect when
-the wait ends.
+once, waits for the outstanding tile reads to return (beats of mesh reads still
+outstanding are dropped when they come), and returns to its reset state but
+keeps the status registers and the newest pose sample. A write of
+CTRL.enable = 1 during that wait takes effect when the wait ends. Tile reads
+that the walker had requested before the stop, or before a band was abandoned,
+are still issued, at most 40.
 
 Resets
 ------
@@ -780,20 +805,21 @@ alone or together, in any order and at any time.
        STATUS.fab_alive is 1 again, the core frees every requested tile half
        and the mesh blend reissues every read of the band it was fetching. A
        band whose pixels need a lost tile read goes out black from its
-       deadline. Every band whose warp start follows the rise of
-       STATUS.fab_alive is correct.
+       deadline. Every band whose mesh blend starts after STATUS.fab_alive
+       rises is correct.
    * - reg
      - Every register returns to its reset value, and the configuration is
        pushed to the core, which sees CTRL.enable fall and stops.
 
-No port accepts a transfer while the logic behind it is in reset. ``reg_ack``
-stays low while the register domain is in reset. ``pose_ready`` is low while
-the fab or the core domain is in reset. ``axi_arvalid`` and ``axi_rready`` are
-low while the fab domain is in reset, and during a core reset alone the fab
-domain issues no new read but keeps accepting beats to drain the old ones.
-A request that you raise during a reset is served once the logic behind the
-port is out of reset, so a four-phase request or an offered pose sample is
-never lost, only delayed.
+No port accepts a transfer while the logic behind it is in reset.
+``axi_arvalid``, ``axi_rready``, ``pose_ready`` and ``reg_ack`` are low from
+the first rising edge of their clock after their reset is asserted, and stay
+low while it is asserted. Their resets are ``fab_rst_n`` for the AXI outputs,
+``fab_rst_n`` and ``core_rst_n`` for ``pose_ready`` and ``reg_rst_n`` for
+``reg_ack``. During a core reset alone the fab domain issues no new read but
+keeps accepting beats to drain the old ones. A request that you raise during a
+reset is served once the logic behind the port is out of reset, so a
+four-phase request or an offered pose sample is never lost, only delayed.
 
 ``scan_mode`` must change only while all three resets are asserted.
 
@@ -859,4 +885,4 @@ Requests that meet
    * - A band late while the next band's warp start has passed
      - The next band starts at once.
    * - A write of CTRL.enable = 1 while the block is still stopping
-     - Takes effect when the outstanding reads have returned.
+     - Takes effect when the outstanding tile reads have returned.

@@ -458,9 +458,15 @@ estimates).
      - 270 core cycles, 227 ns, 182 fab cycles
      - 189 core cycles, 159 ns, 127 fab cycles
 
-The integration requirement on the fabric is the steepest allowed row for the
-chosen size: a tile read must return within 180 fab cycles (225 ns) at 64
-entries, or 125 fab cycles (156 ns) at 32, under the block's own load.
+The model leaves out the block's own mesh beats, so the integration
+requirement on the fabric was measured on the RTL, with a probe bench outside
+the repository. With the steepest allowed mesh uniform over two bands, LEAD
+4000, back-pressure on and a fabric of fixed round trip and full bandwidth that
+returns waiting ID 0 beats first, both bands kept their deadline at a round
+trip of up to 171 fab cycles at 64 entries and 119 at 32, and a band went late
+at 172 and 120. A tile read must therefore return within 150 fab cycles (188 ns)
+at 64 entries, or 105 fab cycles (131 ns) at 32, under the block's own load,
+which leaves a margin of 12%.
 
 The testbench checks the limit on the lens case at 64 entries with a fabric of
 fixed round trip and full bandwidth. The ``workload`` run uses 330 fab cycles
