@@ -52,6 +52,7 @@ module wrp_regs
   logic        write_apply;
   logic        read_apply;
   logic        write_open;
+  logic        status_address;
   logic [31:0] read_value;
 
   // Configuration push, reg side
@@ -73,11 +74,13 @@ module wrp_regs
   logic    status_ack;
   status_t status_hold;
   status_t status_at_reg;
+  logic [1:0] alive_settle;
+  logic    status_fresh;
 
   // Accept a write only while no push is in flight, so the pushed words never change under the core
   assign push_idle = !push_req && !push_ack_at_reg;
   assign write_apply = reg_req && !reg_ack && reg_wr && push_idle;
-  assign read_apply = reg_req && !reg_ack && !reg_wr;
+  assign read_apply = reg_req && !reg_ack && !reg_wr && (status_fresh || !status_address);
   assign write_open = write_apply && (!regs.enable || reg_addr == ADDR_CTRL);
 
   always_ff @(posedge reg_clk) begin
@@ -154,6 +157,10 @@ module wrp_regs
       endcase
     end
   end
+
+  // Decode the status registers
+  assign status_address = reg_addr == ADDR_STATUS || reg_addr == ADDR_LATE_COUNT || reg_addr == ADDR_BAND_CYCLES ||
+                          reg_addr == ADDR_LATENCY || reg_addr == ADDR_FETCH_BEATS;
 
   // Read the register file and the status snapshot
   always_comb begin
@@ -253,6 +260,23 @@ module wrp_regs
       status_at_reg <= status_hold;
     end else if (!status_req && !status_ack_at_reg) begin
       status_req <= 1'b1;
+    end
+  end
+
+  // Hold status reads after a register reset until a snapshot pulled since has arrived, or until
+  // the alive bit has passed its synchronizer and shows the core in reset. The core keeps its
+  // figures through a register reset, while status_at_reg restarts from 0.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      alive_settle <= 2'b00;
+      status_fresh <= 1'b0;
+    end else begin
+      alive_settle <= {alive_settle[0], 1'b1};
+      if (status_req && status_ack_at_reg) begin
+        status_fresh <= 1'b1;
+      end else if (alive_settle[1] && !core_alive_at_reg) begin
+        status_fresh <= 1'b1;
+      end
     end
   end
 

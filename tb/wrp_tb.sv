@@ -171,7 +171,7 @@ module wrp_tb;
       "late_edge": limit = 95.0;
       "reset_core": limit = 120.0;
       "reset_fab": limit = 125.0;
-      "reset_reg": limit = 65.0;
+      "reset_reg": limit = 95.0;
       "reset_sweep": limit = 140.0;
       "power_up": limit = 25.0;
       "pose": limit = 95.0;
@@ -1412,6 +1412,48 @@ module wrp_tb;
     expect_table("field after writing ones");
   endtask
 
+  // Register resets with the core and fabric running and every status figure set, each followed by one
+  // status read 0, 2 or 4 reg_clk cycles after the release, which must return the figures from before
+  task automatic status_after_reg_reset();
+    int address [4] = '{REG_STATUS, REG_LATE_COUNT, REG_BAND_CYCLES, REG_FETCH_BEATS};
+    int expected [4];
+    int delays [3] = '{0, 2, 4};
+    int value;
+    error_beats = 1;
+    late_trial(needed_read(4, 0), "late band before the register resets", 0);
+    foreach (address[k]) reg_read(address[k], expected[k]);
+    $display("[%0t] before the register resets: STATUS %h, LATE_COUNT %0d, BAND_CYCLES %0d, FETCH_BEATS %0d",
+             $realtime, expected[0], expected[1], expected[2], expected[3]);
+    if (expected[0] != 7 || expected[1] == 0 || expected[2] == 0 || expected[3] == 0)
+      fail("status figures not all set before the register resets");
+    rx_unlock();
+    rx_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    foreach (delays[d]) begin
+      foreach (address[k]) begin
+        reg_rst_n = 0;
+        #100;
+        @(posedge reg_clk);
+        fork
+          begin
+            #(drive_delay);
+            reg_rst_n = 1;
+          end
+          begin
+            repeat (delays[d]) @(posedge reg_clk);
+            reg_start(0, address[k], 0);
+          end
+        join
+        reg_finish(value, 0);
+        if (value != expected[k])
+          fail($sformatf("register %h reads %h %0d reg_clk cycles after a register reset, expected %h",
+                         address[k], value, delays[d], expected[k]));
+        #50;
+      end
+      $display("[%0t] status read %0d reg_clk cycles after a register reset: done", $realtime, delays[d]);
+    end
+    rx_quiet_until = cycle + 200;
+  endtask
+
   task automatic test_reset_reg();
     int late_base;
     bit first_late;
@@ -1475,6 +1517,8 @@ module wrp_tb;
 
     // A short blank can leave the first band after the enable without its mesh, so late
     expect_late_count(late_base + int'(first_late));
+
+    status_after_reg_reset();
   endtask
 
   // Minimum-length resets swept over a register handshake and a mesh burst
