@@ -99,6 +99,7 @@ module wrp
   logic core_reset_n;
   logic fab_reset_n;
   logic reg_reset_n;
+  logic core_reset_at_fab_n;
   logic [CORE_COPIES-1:0] core_rst;
 
   wrp_reset_sync u_core_reset (
@@ -120,6 +121,14 @@ module wrp
     .rst_in_n  (reg_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (reg_reset_n)
+  );
+
+  // The pose port takes the core reset on fab_clk as well, so that pose_ready falls with core_rst_n
+  wrp_reset_sync u_core_reset_fab (
+    .clk       (fab_clock),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_reset_at_fab_n)
   );
 
   wrp_reset_fanout #(
@@ -301,23 +310,24 @@ module wrp
   logic [7:0] ex_pupil_y;
 
   wrp_pose u_pose (
-    .scan_en    (scan_en),
-    .fab_clk    (fab_clock),
-    .fab_rst_n  (fab_reset_n),
-    .core_clk   (core_clock),
-    .core_rst_n (core_rst[CORE_POSE]),
-    .pose_valid (pose_valid),
-    .pose_ready (pose_ready),
-    .pose_data  (pose_data),
-    .cfg_tick   (cfg.tick),
-    .ex_req     (ex_req),
-    .ex_dt      (ex_dt),
-    .ex_valid   (ex_valid),
-    .ex_off_u   (ex_off_u),
-    .ex_off_v   (ex_off_v),
-    .ex_rot     (ex_rot),
-    .ex_pupil_x (ex_pupil_x),
-    .ex_pupil_y (ex_pupil_y)
+    .scan_en           (scan_en),
+    .fab_clk           (fab_clock),
+    .fab_rst_n         (fab_reset_n),
+    .core_clk          (core_clock),
+    .core_rst_n        (core_rst[CORE_POSE]),
+    .core_rst_at_fab_n (core_reset_at_fab_n),
+    .pose_valid        (pose_valid),
+    .pose_ready        (pose_ready),
+    .pose_data         (pose_data),
+    .cfg_tick          (cfg.tick),
+    .ex_req            (ex_req),
+    .ex_dt             (ex_dt),
+    .ex_valid          (ex_valid),
+    .ex_off_u          (ex_off_u),
+    .ex_off_v          (ex_off_v),
+    .ex_rot            (ex_rot),
+    .ex_pupil_x        (ex_pupil_x),
+    .ex_pupil_y        (ex_pupil_y)
   );
 
   // Mesh blender

@@ -5,6 +5,7 @@ module wrp_pose (
   input  logic         fab_rst_n,
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         core_rst_at_fab_n,
   input  logic         scan_en,
 
   // Sample stream
@@ -124,7 +125,10 @@ module wrp_pose (
 
   // Accept one sample at a time into the held register. The send and taken toggles
   // take one stage more than the alive bits, so a reset is always seen first.
-  assign pose_ready = fab_rst_n && fab_live && core_at_fab && send == taken_at_fab;
+  // Gate pose_ready with the core reset's own fab_clk synchronizer as well, because
+  // core_at_fab falls only some fab cycles after core_rst_n, and a sample accepted
+  // in that time would be flushed with the core.
+  assign pose_ready = fab_rst_n && core_rst_at_fab_n && fab_live && core_at_fab && send == taken_at_fab;
   assign hold_load = pose_valid && pose_ready;
 
   wrp_clock_gate u_hold_gate (

@@ -59,6 +59,12 @@ reason = "core reset, asserted asynchronously and released through wrp_reset_syn
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_fab.u_first", "u_core_reset_fab.u_second"]
+reason = "core reset on fab_clk for pose_ready alone, asserted asynchronously so that no pose sample is accepted once core_rst_n is low, and released through wrp_reset_sync"
+
+[[crossing]]
+scheme = "reset"
 from = ["fab_rst_n"]
 to = ["u_fab_reset.u_first", "u_fab_reset.u_second"]
 reason = "fabric reset, asserted asynchronously and released through wrp_reset_sync"

@@ -126,6 +126,7 @@ module wrp_tb;
     .fab_clk(fab_clk),
     .fab_rst_n(fab_rst_n),
     .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .pose_valid(pose_valid),
     .pose_ready(pose_ready),
     .pose_data(pose_data)
@@ -169,7 +170,7 @@ module wrp_tb;
       "mesh": limit = 50.0;
       "late": limit = 210.0;
       "late_edge": limit = 95.0;
-      "reset_core": limit = 120.0;
+      "reset_core": limit = 140.0;
       "reset_fab": limit = 125.0;
       "reset_reg": limit = 95.0;
       "reset_sweep": limit = 140.0;
@@ -1280,6 +1281,51 @@ module wrp_tb;
     end
   endtask
 
+  // Core reset within one fab_clk period after pose_valid rises with a new sample, at several phases. No
+  // handshake may complete once core_rst_n is low, or else the sample must be used after the release.
+  task automatic pose_at_core_reset();
+    real phases [4] = '{0.1, 0.4, 0.7, 1.0};
+    logic [127:0] word;
+    int accepted;
+    int index;
+    foreach (phases[k]) begin
+      word = pose_word(0, 24, 4 * k, 100, 0, 0, 0, 14, 21, 0, 0);
+      while (!pose_ready || pose_valid) @(posedge fab_clk);
+      @(negedge fab_clk);
+      pose_history.push_back(still_pose(0, 0, 0, 0, 0));
+      queue_pose(word, extrapolate(word, 0));
+      index = pose_history.size() - 1;
+      accepted = pose_accepted;
+      rx_unlock();
+      rx_late_allowed = 1;
+      @(posedge fab_clk);
+      #(phases[k]);
+      core_rst_n = 0;
+      #100;
+      core_rst_n = 1;
+      if (pose_accepted != accepted) begin
+        $display("[%0t] pose sample taken during a core reset %0.1f ns after pose_valid rose", $realtime, phases[k]);
+        wait_alive();
+        lock_link();
+        wait_bands(2);
+        if (rx_log_candidate[$] != index)
+          fail($sformatf("pose sample taken during a core reset not used after it (band used pose %0d, not %0d)",
+                         rx_log_candidate[$], index));
+      end else begin
+        for (int c = 0; c < 4000 && pose_accepted == accepted; c++) @(posedge fab_clk);
+        if (pose_accepted == accepted) fail("pose sample offered during a core reset never taken");
+        $display("[%0t] core reset %0.1f ns after pose_valid rose: sample taken after the release", $realtime,
+                 phases[k]);
+      end
+    end
+    wait_alive();
+    rx_late_allowed = 0;
+    lock_link();
+    wait_bands(2);
+    if (rx_log_candidate[$] != index || !last_band_exact())
+      fail($sformatf("band after the pose trials used pose %0d, not %0d", rx_log_candidate[$], index));
+  endtask
+
   task automatic test_reset_core();
     int count;
     int status;
@@ -1296,6 +1342,7 @@ module wrp_tb;
     reset_trial(1, 0, count - 20 > 0 ? count - 20 : 1, "core reset, 20 entries pending", 100.0, 0);
     reset_trial(1, 0, count - 1 > 0 ? count - 1 : 0, "core reset, 1 entry pending", 1000.0, 0);
     expect_late_count(0);
+    pose_at_core_reset();
   endtask
 
   // Fab reset with no read outstanding while band 0 is on the link: that band and the next stay exact

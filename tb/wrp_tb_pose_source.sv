@@ -6,25 +6,32 @@ module wrp_tb_pose_source (
   input  logic         fab_clk,
   input  logic         fab_rst_n,
   input  logic         core_rst_n,
+  input  logic         scan_mode,
   output logic         pose_valid,
   input  logic         pose_ready,
   output logic [127:0] pose_data
 );
   import wrp_tb_pkg::*;
 
-  int fab_reset_edges = 0;
-  int core_reset_edges = 0;
+  // Time of the fall of each reset while it is low; a reset that falls at a clock edge may be seen at that
+  // edge before its fall is recorded, so a released reset keeps a time past any edge
+  realtime fab_fall = 1.0e15;
+  realtime core_fall = 1.0e15;
+
+  always @(negedge fab_rst_n) fab_fall = $realtime;
+  always @(posedge fab_rst_n) fab_fall = 1.0e15;
+  always @(negedge core_rst_n) core_fall = $realtime;
+  always @(posedge core_rst_n) core_fall = 1.0e15;
 
   initial begin
     pose_valid = 0;
     pose_data = '0;
   end
 
-  // Offer queued samples; valid and data hold until ready
+  // Offer queued samples; valid and data hold until ready. Outside scan mode, pose_ready must be low from
+  // the first edge after either reset falls.
   always @(posedge fab_clk) begin
-    fab_reset_edges = fab_rst_n ? 0 : fab_reset_edges + 1;
-    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
-    if (pose_ready && (fab_reset_edges > 2 || core_reset_edges > 8))
+    if (pose_ready && !scan_mode && ($realtime > fab_fall || $realtime > core_fall))
       fail("pose_ready high while the logic behind it is in reset");
 
     if (pose_valid && pose_ready) begin
