@@ -126,6 +126,7 @@ module wrp_tb;
     .fab_clk(fab_clk),
     .fab_rst_n(fab_rst_n),
     .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .pose_valid(pose_valid),
     .pose_ready(pose_ready),
     .pose_data(pose_data)
@@ -169,9 +170,9 @@ module wrp_tb;
       "mesh": limit = 50.0;
       "late": limit = 210.0;
       "late_edge": limit = 95.0;
-      "reset_core": limit = 120.0;
+      "reset_core": limit = 140.0;
       "reset_fab": limit = 125.0;
-      "reset_reg": limit = 65.0;
+      "reset_reg": limit = 95.0;
       "reset_sweep": limit = 140.0;
       "power_up": limit = 25.0;
       "pose": limit = 95.0;
@@ -1280,6 +1281,51 @@ module wrp_tb;
     end
   endtask
 
+  // Core reset within one fab_clk period after pose_valid rises with a new sample, at several phases. No
+  // handshake may complete once core_rst_n is low, or else the sample must be used after the release.
+  task automatic pose_at_core_reset();
+    real phases [4] = '{0.1, 0.4, 0.7, 1.0};
+    logic [127:0] word;
+    int accepted;
+    int index;
+    foreach (phases[k]) begin
+      word = pose_word(0, 24, 4 * k, 100, 0, 0, 0, 14, 21, 0, 0);
+      while (!pose_ready || pose_valid) @(posedge fab_clk);
+      @(negedge fab_clk);
+      pose_history.push_back(still_pose(0, 0, 0, 0, 0));
+      queue_pose(word, extrapolate(word, 0));
+      index = pose_history.size() - 1;
+      accepted = pose_accepted;
+      rx_unlock();
+      rx_late_allowed = 1;
+      @(posedge fab_clk);
+      #(phases[k]);
+      core_rst_n = 0;
+      #100;
+      core_rst_n = 1;
+      if (pose_accepted != accepted) begin
+        $display("[%0t] pose sample taken during a core reset %0.1f ns after pose_valid rose", $realtime, phases[k]);
+        wait_alive();
+        lock_link();
+        wait_bands(2);
+        if (rx_log_candidate[$] != index)
+          fail($sformatf("pose sample taken during a core reset not used after it (band used pose %0d, not %0d)",
+                         rx_log_candidate[$], index));
+      end else begin
+        for (int c = 0; c < 4000 && pose_accepted == accepted; c++) @(posedge fab_clk);
+        if (pose_accepted == accepted) fail("pose sample offered during a core reset never taken");
+        $display("[%0t] core reset %0.1f ns after pose_valid rose: sample taken after the release", $realtime,
+                 phases[k]);
+      end
+    end
+    wait_alive();
+    rx_late_allowed = 0;
+    lock_link();
+    wait_bands(2);
+    if (rx_log_candidate[$] != index || !last_band_exact())
+      fail($sformatf("band after the pose trials used pose %0d, not %0d", rx_log_candidate[$], index));
+  endtask
+
   task automatic test_reset_core();
     int count;
     int status;
@@ -1296,6 +1342,7 @@ module wrp_tb;
     reset_trial(1, 0, count - 20 > 0 ? count - 20 : 1, "core reset, 20 entries pending", 100.0, 0);
     reset_trial(1, 0, count - 1 > 0 ? count - 1 : 0, "core reset, 1 entry pending", 1000.0, 0);
     expect_late_count(0);
+    pose_at_core_reset();
   endtask
 
   // Fab reset with no read outstanding while band 0 is on the link: that band and the next stay exact
@@ -1412,6 +1459,48 @@ module wrp_tb;
     expect_table("field after writing ones");
   endtask
 
+  // Register resets with the core and fabric running and every status figure set, each followed by one
+  // status read 0, 2 or 4 reg_clk cycles after the release, which must return the figures from before
+  task automatic status_after_reg_reset();
+    int address [4] = '{REG_STATUS, REG_LATE_COUNT, REG_BAND_CYCLES, REG_FETCH_BEATS};
+    int expected [4];
+    int delays [3] = '{0, 2, 4};
+    int value;
+    error_beats = 1;
+    late_trial(needed_read(4, 0), "late band before the register resets", 0);
+    foreach (address[k]) reg_read(address[k], expected[k]);
+    $display("[%0t] before the register resets: STATUS %h, LATE_COUNT %0d, BAND_CYCLES %0d, FETCH_BEATS %0d",
+             $realtime, expected[0], expected[1], expected[2], expected[3]);
+    if (expected[0] != 7 || expected[1] == 0 || expected[2] == 0 || expected[3] == 0)
+      fail("status figures not all set before the register resets");
+    rx_unlock();
+    rx_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    foreach (delays[d]) begin
+      foreach (address[k]) begin
+        reg_rst_n = 0;
+        #100;
+        @(posedge reg_clk);
+        fork
+          begin
+            #(drive_delay);
+            reg_rst_n = 1;
+          end
+          begin
+            repeat (delays[d]) @(posedge reg_clk);
+            reg_start(0, address[k], 0);
+          end
+        join
+        reg_finish(value, 0);
+        if (value != expected[k])
+          fail($sformatf("register %h reads %h %0d reg_clk cycles after a register reset, expected %h",
+                         address[k], value, delays[d], expected[k]));
+        #50;
+      end
+      $display("[%0t] status read %0d reg_clk cycles after a register reset: done", $realtime, delays[d]);
+    end
+    rx_quiet_until = cycle + 200;
+  endtask
+
   task automatic test_reset_reg();
     int late_base;
     bit first_late;
@@ -1475,6 +1564,8 @@ module wrp_tb;
 
     // A short blank can leave the first band after the enable without its mesh, so late
     expect_late_count(late_base + int'(first_late));
+
+    status_after_reg_reset();
   endtask
 
   // Minimum-length resets swept over a register handshake and a mesh burst
