@@ -280,7 +280,9 @@ drops ``reg_ack``, and you can start the next request once ``reg_ack`` is low.
 Every request is acknowledged within 16 ``reg_clk`` cycles of ``reg_req``
 rising while the register domain is out of reset, including those to unmapped
 addresses (reads return 0, writes are ignored) and writes to read-only
-registers (ignored).
+registers (ignored). A status read in the first cycles after a register reset
+is acknowledged once the first status sample taken after the reset has
+arrived, at most 11 ``reg_clk`` cycles after ``reg_rst_n`` rises.
 
 Configuration reaches the core domain as a complete copy of every configuration
 register, pushed after each accepted write and after each core reset. A write
@@ -808,16 +810,18 @@ alone or together, in any order and at any time.
        deadline. Every band whose mesh blend starts after STATUS.fab_alive
        rises is correct.
    * - reg
-     - Every register returns to its reset value, and the configuration is
-       pushed to the core, which sees CTRL.enable fall and stops.
+     - CTRL and the configuration registers return to their reset values, and
+       the configuration is pushed to the core, which sees CTRL.enable fall and
+       stops. The status registers keep the core's values.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``axi_arvalid``, ``axi_rready``, ``pose_ready`` and ``reg_ack`` are low from
 the first rising edge of their clock after their reset is asserted, and stay
 low while it is asserted. Their resets are ``fab_rst_n`` for the AXI outputs,
 ``fab_rst_n`` and ``core_rst_n`` for ``pose_ready`` and ``reg_rst_n`` for
-``reg_ack``. During a core reset alone the fab domain issues no new read but
-keeps accepting beats to drain the old ones. A request that you raise during a
+``reg_ack``. During a core reset alone the fab domain issues no new read from
+the sixth ``fab_clk`` edge after ``core_rst_n`` falls, and keeps accepting
+beats to drain the reads issued before, whose beats it drops. A request that you raise during a
 reset is served once the logic behind the port is out of reset, so a
 four-phase request or an offered pose sample is never lost, only delayed.
 
@@ -848,7 +852,8 @@ Requests that meet
        read
      - Acknowledged, and returns 0 or a value sampled before the reset.
    * - A reg reset during a register transfer
-     - ``reg_ack`` falls and every register takes its reset value. A write
+     - ``reg_ack`` falls and every configuration register takes its reset
+       value. A write
        acknowledged before the reset is lost, and a request still held high
        when the reset ends is served then.
    * - A core or reg reset during a configuration push

@@ -726,7 +726,9 @@ and released through ``wrp_reset_sync``, two DFFASRHQNx1 flops that are not
 scanned and are held released in scan mode. Every other flop has a synchronous
 reset or none, because no ASAP7 scan flop has an asynchronous one. The
 synchronized core reset fans out through two levels of replicated registers,
-since one net cannot reach every core flop in 842 ps.
+since one net cannot reach every core flop in 842 ps. ``core_rst_n`` has a
+second ``wrp_reset_sync`` on fab_clk, which only gates ``pose_ready``, so that
+the pose port refuses samples from the fall of ``core_rst_n``.
 
 The minimum reset length follows from the longest chain that one reset must
 clear. A reset must pass its own synchronizer and fan-out (4 cycles of its
