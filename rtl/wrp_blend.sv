@@ -44,7 +44,7 @@ module wrp_blend
   output logic [255:0] bm_wdata
 );
 
-  localparam int VERTICES = 31;
+  localparam int VERTICES = 32;
   localparam int BEATS = 96;
 
   typedef enum logic [3:0] {

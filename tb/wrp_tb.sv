@@ -166,7 +166,7 @@ module wrp_tb;
       "workload": limit = 160.0;
       "fabric_over": limit = 115.0;
       "stalls": limit = 70.0;
-      "mesh": limit = 50.0;
+      "mesh": limit = 160.0;
       "late": limit = 210.0;
       "late_edge": limit = 95.0;
       "reset_core": limit = 120.0;
@@ -895,6 +895,54 @@ module wrp_tb;
       if (kept[k]) band_status($sformatf("mesh band %0d (%s)", k, label[k]));
       else print_fetch_beats($sformatf("mesh band %0d (%s)", k, label[k]));
     end
+    widest_band();
+  endtask
+
+  // One band at the widest line, whose last cell uses vertex 31, checked pixel by pixel and read by read
+  task automatic widest_band();
+    int late_base;
+    int beats;
+    int unneeded;
+    longint reads;
+    rx_unlock();
+    set_ctrl(0, 0);
+    reg_read(REG_LATE_COUNT, late_base);
+    h_active = 2232;
+    h_total = 2300;
+    hs_start = 2240;
+    hs_end = 2284;
+    v_active = 16;
+    v_total = 18;
+    vs_start = 16;
+    vs_end = 17;
+    lead = 4000;
+    mesh_affine(600.0, 300.0, 1.0, 1.0, 0.0, 0.0, 2.0, 2.0, 0.0);
+    program_registers();
+    latency_ns[0] = 5.0;
+    latency_ns[1] = 5.0;
+    build_candidate(SPARE, 0, pose_history[$]);
+    band_reads(SPARE);
+    $display("[%0t] mesh: H_ACTIVE 2232, plain mesh, 4-cycle fabric; the band's pixels use %0d tile reads",
+             $realtime, needed_reads.size());
+
+    // Log every tile read from the enable to the band's end, when the next band's walker has not started
+    reads = ar_count[0];
+    read_log.delete();
+    log_reads = 1;
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(1);
+    log_reads = 0;
+    reads = ar_count[0] - reads;
+    unneeded = 0;
+    foreach (read_log[k]) if (!needed_reads.exists(read_log[k])) unneeded++;
+    reg_read(REG_FETCH_BEATS, beats);
+    $display("[%0t] mesh: widest band %s, FETCH_BEATS %0d, tile reads %0d, %0d of them not needed", $realtime,
+             last_band_exact() ? "exact" : "not exact", beats, reads, unneeded);
+    if (!last_band_exact()) fail("band at H_ACTIVE 2232 not exact");
+    if (unneeded != 0) fail($sformatf("%0d tile reads that no pixel of the band at H_ACTIVE 2232 needs", unneeded));
+    if (beats != reads) fail($sformatf("FETCH_BEATS %0d differs from the %0d tile reads seen", beats, reads));
+    expect_late_count(late_base);
   endtask
 
   task automatic print_fetch_beats(string label);

@@ -243,7 +243,7 @@ package wrp_tb_pkg;
   function automatic int mesh_byte(int mesh, int row, int n);
     int vertex;
     int value;
-    if (n >= 372) return 8'hA5 ^ (n & 8'hFF);
+    if (n >= 12 * vertices()) return 8'hA5 ^ (n & 8'hFF);
     vertex = n / 12;
     value = mesh_value[mesh][row][vertex][(n % 12) / 2];
     return (n & 1) ? (value >> 8) & 255 : value & 255;
