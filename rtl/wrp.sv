@@ -169,14 +169,12 @@ module wrp
 
   // Scheduler
   logic walk_start;
-  logic walk_half;
   logic [1:0] walk_band;
   logic walk_abort;
   logic walk_valid;
   logic walk_ready;
   span_t walk_span;
   logic pix_start;
-  logic pix_half;
   logic [1:0] pix_band;
   logic pix_abort;
   logic front_en;
@@ -207,11 +205,12 @@ module wrp
   logic [1:0] abandon_band;
   logic blend_start;
   logic [7:0] blend_row;
-  logic blend_half;
+  logic [1:0] blend_part;
   logic [19:0] blend_dt;
-  logic [1:0] mesh_ready;
+  logic [3:0] mesh_ready;
+  logic [3:0] mesh_free;
   logic mesh_release;
-  logic mesh_release_half;
+  logic [1:0] mesh_release_part;
   logic tm_tick;
   logic tm_active;
   logic tm_hsync;
@@ -231,14 +230,12 @@ module wrp
     .cfg               (cfg),
     .cfg_valid         (cfg_valid),
     .walk_start        (walk_start),
-    .walk_half         (walk_half),
     .walk_band         (walk_band),
     .walk_abort        (walk_abort),
     .walk_valid        (walk_valid),
     .walk_ready        (walk_ready),
     .walk_span         (walk_span),
     .pix_start         (pix_start),
-    .pix_half          (pix_half),
     .pix_band          (pix_band),
     .pix_abort         (pix_abort),
     .front_en          (front_en),
@@ -270,11 +267,12 @@ module wrp
     .abandon_band      (abandon_band),
     .blend_start       (blend_start),
     .blend_row         (blend_row),
-    .blend_half        (blend_half),
+    .blend_part        (blend_part),
     .blend_dt          (blend_dt),
     .mesh_ready        (mesh_ready),
+    .mesh_free         (mesh_free),
     .mesh_release      (mesh_release),
-    .mesh_release_half (mesh_release_half),
+    .mesh_release_part (mesh_release_part),
     .tm_tick           (tm_tick),
     .tm_active         (tm_active),
     .tm_hsync          (tm_hsync),
@@ -344,11 +342,12 @@ module wrp
     .cfg               (cfg),
     .blend_start       (blend_start),
     .blend_row         (blend_row),
-    .blend_half        (blend_half),
+    .blend_part        (blend_part),
     .blend_dt          (blend_dt),
     .mesh_ready        (mesh_ready),
+    .mesh_free         (mesh_free),
     .mesh_release      (mesh_release),
-    .mesh_release_half (mesh_release_half),
+    .mesh_release_part (mesh_release_part),
     .fab_alive         (fab_alive),
     .mreq_valid        (mreq_valid),
     .mreq_ready        (mreq_ready),
@@ -386,14 +385,12 @@ module wrp
     .bm_addr       (bm_addr),
     .bm_wdata      (bm_wdata),
     .walk_start    (walk_start),
-    .walk_half     (walk_half),
     .walk_band     (walk_band),
     .walk_abort    (walk_abort),
     .walk_valid    (walk_valid),
     .walk_ready    (walk_ready),
     .walk_span     (walk_span),
     .pix_start     (pix_start),
-    .pix_half      (pix_half),
     .pix_band      (pix_band),
     .pix_abort     (pix_abort),
     .front_en      (front_en),

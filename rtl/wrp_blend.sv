@@ -10,11 +10,12 @@ module wrp_blend
 
   input  logic         blend_start,
   input  logic [7:0]   blend_row,
-  input  logic         blend_half,
+  input  logic [1:0]   blend_part,
   input  logic [19:0]  blend_dt,
-  output logic [1:0]   mesh_ready,
+  output logic [3:0]   mesh_ready,
+  input  logic [3:0]   mesh_free,
   input  logic         mesh_release,
-  input  logic         mesh_release_half,
+  input  logic [1:0]   mesh_release_part,
 
   input  logic         fab_alive,
   output logic         mreq_valid,
@@ -92,15 +93,15 @@ module wrp_blend
 
   // Band parameters
   logic [7:0] row_q;
-  logic half_q;
+  logic [1:0] part_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_q <= '0;
-      half_q <= 1'b0;
+      part_q <= '0;
     end else if (start) begin
       row_q <= blend_row;
-      half_q <= blend_half;
+      part_q <= blend_part;
     end
   end
 
@@ -109,15 +110,15 @@ module wrp_blend
     if (!rst_n) begin
       mesh_ready <= '0;
     end else begin
-      for (int h = 0; h < 2; h++) begin
+      for (int p = 0; p < 4; p++) begin
         if (!cfg.enable) begin
-          mesh_ready[h] <= 1'b0;
-        end else if (start && blend_half == h[0]) begin
-          mesh_ready[h] <= 1'b0;
-        end else if (mesh_release && mesh_release_half == h[0]) begin
-          mesh_ready[h] <= 1'b0;
-        end else if (state == S_DONE && half_q == h[0]) begin
-          mesh_ready[h] <= 1'b1;
+          mesh_ready[p] <= 1'b0;
+        end else if (start && blend_part == 2'(p)) begin
+          mesh_ready[p] <= 1'b0;
+        end else if (mesh_release && mesh_release_part == 2'(p)) begin
+          mesh_ready[p] <= 1'b0;
+        end else if (state == S_DONE && part_q == 2'(p)) begin
+          mesh_ready[p] <= 1'b1;
         end
       end
     end
@@ -241,12 +242,14 @@ module wrp_blend
             state <= S_FETCH;
           end
         end
+        // Wait for every beat, and for the band's part of the band mesh to be free, because only the writes wait
+        // for the readers of the band four before
         S_FETCH: begin
           vertex <= '0;
           vertex_base <= '0;
           if (!fab_alive) begin
             state <= S_FETCH_WAIT;
-          end else if (beat_count == 7'(BEATS)) begin
+          end else if (beat_count == 7'(BEATS) && mesh_free[part_q]) begin
             state <= S_BLEND;
           end
         end
@@ -670,6 +673,7 @@ module wrp_blend
   end
 
   // Band mesh write, the cycle after a vertex's last correction
+  // Tag bit 0 of the band selects the macro and bit 1 the upper or lower 32 words.
   logic vertex_written;
 
   assign vertex_written = f_valid && f_tag.op == OP_CORRECT && f_tag.row && f_tag.value == 3'd5;
@@ -681,9 +685,9 @@ module wrp_blend
       bm_half <= 1'b0;
     end else begin
       bm_we <= vertex_written && !abort;
-      bm_half <= half_q;
+      bm_half <= part_q[0];
       if (start) begin
-        bm_addr <= '0;
+        bm_addr <= {blend_part[1], 5'd0};
       end else if (bm_we) begin
         bm_addr <= bm_addr + 6'd1;
       end

@@ -14,7 +14,6 @@ module wrp_coord
   input  logic [255:0] bm_wdata,
 
   input  logic         walk_start,
-  input  logic         walk_half,
   input  logic [1:0]   walk_band,
   input  logic         walk_abort,
   output logic         walk_valid,
@@ -22,7 +21,6 @@ module wrp_coord
   output span_t        walk_span,
 
   input  logic         pix_start,
-  input  logic         pix_half,
   input  logic [1:0]   pix_band,
   input  logic         pix_abort,
   input  logic         front_en,
@@ -42,13 +40,13 @@ module wrp_coord
   logic [5:0] last_cell;
 
   logic pix_req;
-  logic pix_req_half;
+  logic [1:0] pix_req_part;
   logic [3:0] pix_req_line;
   logic [5:0] pix_req_cell;
   logic pix_grant;
 
   logic walk_req;
-  logic walk_req_half;
+  logic [1:0] walk_req_part;
   logic [3:0] walk_req_line;
   logic [5:0] walk_req_cell;
   logic walk_grant;
@@ -81,12 +79,12 @@ module wrp_coord
     .bm_addr        (bm_addr),
     .bm_wdata       (bm_wdata),
     .pix_req        (pix_req),
-    .pix_half       (pix_req_half),
+    .pix_part       (pix_req_part),
     .pix_line       (pix_req_line),
     .pix_cell       (pix_req_cell),
     .pix_grant      (pix_grant),
     .walk_req       (walk_req),
-    .walk_half      (walk_req_half),
+    .walk_part      (walk_req_part),
     .walk_line      (walk_req_line),
     .walk_cell      (walk_req_cell),
     .walk_grant     (walk_grant),
@@ -103,14 +101,13 @@ module wrp_coord
     .scan_en       (scan_en),
     .last_cell     (last_cell),
     .walk_start    (walk_start),
-    .walk_half     (walk_half),
     .walk_band     (walk_band),
     .walk_abort    (walk_abort),
     .walk_valid    (walk_valid),
     .walk_ready    (walk_ready),
     .walk_span     (walk_span),
     .setup_req     (walk_req),
-    .setup_half    (walk_req_half),
+    .setup_part    (walk_req_part),
     .setup_line    (walk_req_line),
     .setup_cell    (walk_req_cell),
     .setup_grant   (walk_grant),
@@ -126,14 +123,13 @@ module wrp_coord
     .scan_en       (scan_en),
     .last_cell     (last_cell),
     .pix_start     (pix_start),
-    .pix_half      (pix_half),
     .pix_band      (pix_band),
     .pix_abort     (pix_abort),
     .front_en      (front_en),
     .pix_busy      (pix_busy),
     .pix_issue     (pix_issue),
     .setup_req     (pix_req),
-    .setup_half    (pix_req_half),
+    .setup_part    (pix_req_part),
     .setup_line    (pix_req_line),
     .setup_cell    (pix_req_cell),
     .setup_grant   (pix_grant),

@@ -9,7 +9,6 @@ module wrp_coord_pixel
   input  logic [5:0]             last_cell,
 
   input  logic                   pix_start,
-  input  logic                   pix_half,
   input  logic [1:0]             pix_band,
   input  logic                   pix_abort,
   input  logic                   front_en,
@@ -17,7 +16,7 @@ module wrp_coord_pixel
   output logic                   pix_issue,
 
   output logic                   setup_req,
-  output logic                   setup_half,
+  output logic [1:0]             setup_part,
   output logic [3:0]             setup_line,
   output logic [5:0]             setup_cell,
   input  logic                   setup_grant,
@@ -58,7 +57,6 @@ module wrp_coord_pixel
 
   logic restart;
   logic running;
-  logic band_half;
   logic [1:0] band_tag;
 
   logic [3:0] pixel_line;
@@ -118,7 +116,6 @@ module wrp_coord_pixel
 
   always_ff @(posedge clk) begin
     if (pix_start) begin
-      band_half <= pix_half;
       band_tag <= pix_band;
     end
   end
@@ -156,7 +153,7 @@ module wrp_coord_pixel
 
   // Request the next cell setup
   assign setup_req = running && !setup_done && !next_valid && !next_hold && !setup_pending && !restart;
-  assign setup_half = band_half;
+  assign setup_part = band_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pix_start) begin

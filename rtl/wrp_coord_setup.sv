@@ -13,13 +13,13 @@ module wrp_coord_setup
   input  logic [255:0]      bm_wdata,
 
   input  logic              pix_req,
-  input  logic              pix_half,
+  input  logic [1:0]        pix_part,
   input  logic [3:0]        pix_line,
   input  logic [5:0]        pix_cell,
   output logic              pix_grant,
 
   input  logic              walk_req,
-  input  logic              walk_half,
+  input  logic [1:0]        walk_part,
   input  logic [3:0]        walk_line,
   input  logic [5:0]        walk_cell,
   output logic              walk_grant,
@@ -230,18 +230,19 @@ module wrp_coord_setup
   assign pix_grant = grant_open && pix_req;
   assign walk_grant = grant_open && walk_req && !pix_req;
   assign granting = pix_grant || walk_grant;
-  assign grant_half = pix_grant ? pix_half : walk_half;
-  assign grant_cell = pix_grant ? pix_cell : walk_cell;
-  assign grant_next = pix_grant ? (pix_cell + 6'd1) : (walk_cell + 6'd1);
+  assign grant_half = pix_grant ? pix_part[0] : walk_part[0];
+  assign grant_cell = pix_grant ? {pix_part[1], pix_cell[4:0]} : {walk_part[1], walk_cell[4:0]};
+  assign grant_next = pix_grant ? {pix_part[1], pix_cell[4:0] + 5'd1} : {walk_part[1], walk_cell[4:0] + 5'd1};
 
   // Read the left vertex in the grant cycle, then the right one
-  // A blend write to the same half wins and the engine read waits a cycle. The block is decoded for
+  // Band tag bit 0 selects the macro and bit 1 the upper or lower 32 words, so bands b and b+2 share a macro.
+  // A blend write to the same macro wins and the engine read waits a cycle. The block is decoded for
   // each requester ahead of the grant, which arrives late.
   assign read_pending = (read_state == READ_LEFT) || (read_state == READ_RIGHT);
   assign engine_half = granting ? grant_half : read_half;
   assign engine_addr = granting ? grant_cell : read_addr;
-  assign pix_blocked = bm_we && (bm_half == pix_half);
-  assign walk_blocked = bm_we && (bm_half == walk_half);
+  assign pix_blocked = bm_we && (bm_half == pix_part[0]);
+  assign walk_blocked = bm_we && (bm_half == walk_part[0]);
   assign pending_blocked = bm_we && (bm_half == read_half);
 
   always_comb begin

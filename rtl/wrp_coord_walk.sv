@@ -9,7 +9,6 @@ module wrp_coord_walk
   input  logic [5:0]        last_cell,
 
   input  logic              walk_start,
-  input  logic              walk_half,
   input  logic [1:0]        walk_band,
   input  logic              walk_abort,
   output logic              walk_valid,
@@ -17,7 +16,7 @@ module wrp_coord_walk
   output span_t             walk_span,
 
   output logic              setup_req,
-  output logic              setup_half,
+  output logic [1:0]        setup_part,
   output logic [3:0]        setup_line,
   output logic [5:0]        setup_cell,
   input  logic              setup_grant,
@@ -78,7 +77,6 @@ module wrp_coord_walk
 
   logic restart;
   logic running;
-  logic band_half;
   logic [1:0] band_tag;
 
   logic [3:0] span_line;
@@ -138,7 +136,6 @@ module wrp_coord_walk
 
   always_ff @(posedge clk) begin
     if (walk_start) begin
-      band_half <= walk_half;
       band_tag <= walk_band;
     end
   end
@@ -179,7 +176,7 @@ module wrp_coord_walk
   // Request the next cell setup once the last span of the cell has left the ring
   // The end stage reads the ring tail, which a load would overwrite, so it must be empty too.
   assign setup_req = running && first_in_cell && !ring_loaded && !ends_valid && !setup_done && !setup_pending && !restart;
-  assign setup_half = band_half;
+  assign setup_part = band_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n || walk_start) begin

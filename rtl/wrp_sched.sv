@@ -13,7 +13,6 @@ module wrp_sched
 
   // walker stream
   output logic                  walk_start,
-  output logic                  walk_half,
   output logic [1:0]            walk_band,
   output logic                  walk_abort,
   input  logic                  walk_valid,
@@ -22,7 +21,6 @@ module wrp_sched
 
   // pixel stream
   output logic                  pix_start,
-  output logic                  pix_half,
   output logic [1:0]            pix_band,
   output logic                  pix_abort,
   output logic                  front_en,
@@ -63,11 +61,12 @@ module wrp_sched
   // mesh blend
   output logic                  blend_start,
   output logic [7:0]            blend_row,
-  output logic                  blend_half,
+  output logic [1:0]            blend_part,
   output logic [19:0]           blend_dt,
-  input  logic [1:0]            mesh_ready,
+  input  logic [3:0]            mesh_ready,
+  output logic [3:0]            mesh_free,
   output logic                  mesh_release,
-  output logic                  mesh_release_half,
+  output logic [1:0]            mesh_release_part,
 
   // link timing
   output logic                  tm_tick,
@@ -164,12 +163,10 @@ module wrp_sched
     .warp_emit         (warp_emit),
     .first_emit        (first_emit),
     .walk_start        (walk_start),
-    .walk_half         (walk_half),
     .walk_band         (walk_band),
     .walk_abort        (walk_abort),
     .walk_done         (walk_done),
     .pix_start         (pix_start),
-    .pix_half          (pix_half),
     .pix_band          (pix_band),
     .pix_abort         (pix_abort),
     .pix_busy          (pix_busy),
@@ -186,11 +183,12 @@ module wrp_sched
     .abandon_band      (abandon_band),
     .blend_start       (blend_start),
     .blend_row         (blend_row),
-    .blend_half        (blend_half),
+    .blend_part        (blend_part),
     .blend_dt          (blend_dt),
     .mesh_ready        (mesh_ready),
+    .mesh_free         (mesh_free),
     .mesh_release      (mesh_release),
-    .mesh_release_half (mesh_release_half)
+    .mesh_release_part (mesh_release_part)
   );
 
   wrp_sched_timing u_timing (

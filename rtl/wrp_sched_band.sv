@@ -25,12 +25,10 @@ module wrp_sched_band
 
   // wrp_coord streams
   output logic                      walk_start,
-  output logic                      walk_half,
   output logic [BAND_TAG_W-1:0]     walk_band,
   output logic                      walk_abort,
   input  logic                      walk_done,
   output logic                      pix_start,
-  output logic                      pix_half,
   output logic [BAND_TAG_W-1:0]     pix_band,
   output logic                      pix_abort,
   input  logic                      pix_busy,
@@ -51,11 +49,12 @@ module wrp_sched_band
   // mesh blend
   output logic                      blend_start,
   output logic [7:0]                blend_row,
-  output logic                      blend_half,
+  output logic [BAND_TAG_W-1:0]     blend_part,
   output logic [19:0]               blend_dt,
-  input  logic [1:0]                mesh_ready,
+  input  logic [3:0]                mesh_ready,
+  output logic [3:0]                mesh_free,
   output logic                      mesh_release,
-  output logic                      mesh_release_half
+  output logic [BAND_TAG_W-1:0]     mesh_release_part
 );
 
   typedef enum logic [2:0] {
@@ -97,17 +96,19 @@ module wrp_sched_band
   logic                    flight_q;
   logic [BAND_TAG_W-1:0]   flight_band_q;
 
-  // per half: held by the walker or the pixel stream
-  logic [1:0]              walk_hold_q;
-  logic [1:0]              pix_hold_q;
-  logic [1:0]              hold;
-  logic [1:0]              hold_q;
-  logic [1:0]              release_wait_q;
-  logic [1:0]              release_set;
+  // per band mesh part, one for each band tag: held by the walker or the pixel stream
+  logic [3:0]              walk_hold_q;
+  logic [3:0]              pix_hold_q;
+  logic [3:0]              hold;
+  logic [3:0]              hold_q;
+  logic [3:0]              release_wait_q;
+  logic [3:0]              release_set;
+  logic [3:0]              release_pending;
+  logic [BAND_TAG_W-1:0]   release_part;
 
   logic                    blend_wait_q;
   logic [7:0]              blend_wait_row_q;
-  logic                    blend_wait_half_q;
+  logic [BAND_TAG_W-1:0]   blend_wait_part_q;
   logic [9:0]              emit_low_q;
   logic [9:0]              emit_high_q;
   logic                    emit_low_zero_q;
@@ -225,7 +226,10 @@ module wrp_sched_band
     end
   end
 
-  assign band_accept = running & warp_start & ~warp_passed & mesh_ready[warp_tag_q[0]] & ~hold[warp_tag_q[0]];
+  // Accept a band only once the band two before has left its streams too, so that each stream has at most one
+  // band waiting
+  assign band_accept = running & warp_start & ~warp_passed & mesh_ready[warp_tag_q] & ~hold[warp_tag_q]
+                     & ~hold[warp_tag_q ^ 2'd2];
 
   // Start the walker and the pixel stream in band order
   assign walk_active = walk_busy_q | walk_start;
@@ -265,12 +269,10 @@ module wrp_sched_band
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_start <= 1'b0;
-      walk_half <= 1'b0;
       walk_band <= '0;
       walk_busy_q <= 1'b0;
       walk_abort <= 1'b0;
       pix_start <= 1'b0;
-      pix_half <= 1'b0;
       pix_band <= '0;
       pix_run_q <= 1'b0;
       pix_abort <= 1'b0;
@@ -280,11 +282,9 @@ module wrp_sched_band
       walk_abort <= (state_q == RUN && !enable && walk_active) || (kill_valid && walk_active && kill_band == walk_band);
       pix_abort <= (state_q == RUN && !enable && pix_active) || (kill_valid && pix_active && kill_band == pix_band);
       if (walk_launch) begin
-        walk_half <= walk_wait_tag_q[0];
         walk_band <= walk_wait_tag_q;
       end
       if (pix_launch) begin
-        pix_half <= pix_wait_tag_q[0];
         pix_band <= pix_wait_tag_q;
       end
       if (!running) begin
@@ -317,22 +317,22 @@ module wrp_sched_band
     end
   end
 
-  // Hold each mesh half from band accept until both streams have left it
+  // Hold each band's mesh part from band accept until both streams have left it
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       walk_hold_q <= '0;
       pix_hold_q <= '0;
     end else begin
-      for (int h = 0; h < 2; h++) begin
-        if (band_accept && warp_tag_q[0] == h[0]) begin
-          walk_hold_q[h] <= 1'b1;
-          pix_hold_q[h] <= 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (band_accept && warp_tag_q == 2'(p)) begin
+          walk_hold_q[p] <= 1'b1;
+          pix_hold_q[p] <= 1'b1;
         end else begin
-          if ((walk_finish && walk_band[0] == h[0]) || (kill_valid && walk_wait_q && walk_wait_tag_q == kill_band && walk_wait_tag_q[0] == h[0])) begin
-            walk_hold_q[h] <= 1'b0;
+          if ((walk_finish && walk_band == 2'(p)) || (kill_valid && walk_wait_q && walk_wait_tag_q == kill_band && walk_wait_tag_q == 2'(p))) begin
+            walk_hold_q[p] <= 1'b0;
           end
-          if ((pix_finish && pix_band[0] == h[0]) || (kill_valid && pix_wait_q && pix_wait_tag_q == kill_band && pix_wait_tag_q[0] == h[0])) begin
-            pix_hold_q[h] <= 1'b0;
+          if ((pix_finish && pix_band == 2'(p)) || (kill_valid && pix_wait_q && pix_wait_tag_q == kill_band && pix_wait_tag_q == 2'(p))) begin
+            pix_hold_q[p] <= 1'b0;
           end
         end
       end
@@ -341,34 +341,41 @@ module wrp_sched_band
 
   assign hold = walk_hold_q | pix_hold_q;
 
-  // Release a half once it is no longer held
+  // Release a part once it is no longer held, the lowest first when several wait
   assign release_set = hold_q & ~hold;
+  assign release_pending = release_wait_q | release_set;
+
+  always_comb begin
+    release_part = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (release_pending[p]) begin
+        release_part = 2'(p);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       hold_q <= '0;
       release_wait_q <= '0;
       mesh_release <= 1'b0;
-      mesh_release_half <= 1'b0;
+      mesh_release_part <= '0;
     end else begin
       hold_q <= hold;
-      mesh_release <= 1'b0;
-      if (release_wait_q[0] || release_set[0]) begin
-        mesh_release <= 1'b1;
-        mesh_release_half <= 1'b0;
-        release_wait_q[0] <= 1'b0;
-        release_wait_q[1] <= release_wait_q[1] | release_set[1];
-      end else if (release_wait_q[1] || release_set[1]) begin
-        mesh_release <= 1'b1;
-        mesh_release_half <= 1'b1;
-        release_wait_q[1] <= 1'b0;
+      mesh_release <= release_pending != '0;
+      release_wait_q <= release_pending;
+      if (release_pending != '0) begin
+        mesh_release_part <= release_part;
+        release_wait_q[release_part] <= 1'b0;
       end
     end
   end
 
-  // Blend the next band once its half is free, with the cycles left to its emission
-  assign blend_issue = running & blend_wait_q & ~hold[blend_wait_half_q] & ~hold_q[blend_wait_half_q]
-                     & ~release_wait_q[blend_wait_half_q] & ~warp_start;
+  // The blend may write a part once no reader holds it and its release has gone out
+  assign mesh_free = ~(hold | hold_q | release_wait_q);
+
+  // Blend the next band at the warp start, with the cycles left to its emission
+  assign blend_issue = running & blend_wait_q & ~warp_start;
 
   // Count the emission distance down in two halves, with the zero test of each half registered, so
   // no borrow runs across all 20 bits
@@ -394,7 +401,7 @@ module wrp_sched_band
     if (!rst_n) begin
       blend_wait_q <= 1'b0;
       blend_wait_row_q <= '0;
-      blend_wait_half_q <= 1'b0;
+      blend_wait_part_q <= '0;
       emit_low_q <= '0;
       emit_high_q <= '0;
       emit_low_zero_q <= 1'b1;
@@ -403,10 +410,10 @@ module wrp_sched_band
       blend_wait_q <= 1'b1;
       if (state_q == START) begin
         blend_wait_row_q <= '0;
-        blend_wait_half_q <= 1'b0;
+        blend_wait_part_q <= '0;
       end else begin
         blend_wait_row_q <= warp_last ? 8'd0 : warp_row + 1'b1;
-        blend_wait_half_q <= ~warp_tag_q[0];
+        blend_wait_part_q <= warp_tag_q + 1'b1;
       end
       emit_low_q <= emit_load[9:0];
       emit_high_q <= emit_load[19:10];
@@ -429,13 +436,13 @@ module wrp_sched_band
     if (!rst_n) begin
       blend_start <= 1'b0;
       blend_row <= '0;
-      blend_half <= 1'b0;
+      blend_part <= '0;
       blend_dt <= '0;
     end else begin
       blend_start <= blend_issue;
       if (blend_issue) begin
         blend_row <= blend_wait_row_q;
-        blend_half <= blend_wait_half_q;
+        blend_part <= blend_wait_part_q;
         blend_dt <= emit_down;
       end
     end

@@ -165,7 +165,7 @@ module wrp_tb;
     case (test)
       "workload": limit = 160.0;
       "fabric_over": limit = 115.0;
-      "stalls": limit = 70.0;
+      "stalls": limit = 150.0;
       "mesh": limit = 160.0;
       "late": limit = 210.0;
       "late_edge": limit = 95.0;
@@ -174,7 +174,7 @@ module wrp_tb;
       "reset_reg": limit = 65.0;
       "reset_sweep": limit = 140.0;
       "power_up": limit = 25.0;
-      "pose": limit = 95.0;
+      "pose": limit = 140.0;
       default: limit = 400.0;
     endcase
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = limit;
@@ -822,6 +822,35 @@ module wrp_tb;
       if (!within_limits(0, why)) fail($sformatf("steep mesh band %0d outside the mesh limits: %s", b, why));
     end
     reg_write(REG_LEAD, lead);
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(3);
+    expect_late_count(0);
+
+    // A band's blend starts at the warp start of the band before, even while the band two before still streams
+    // from the same band mesh macro, so every band keeps its deadline up to the largest LEAD
+    long_lead_frame(9027);
+    long_lead_frame(32 * 297 - 1);
+  endtask
+
+  // Three bands of 297-cycle lines with a LEAD near one band's scan time, every band exact
+  task automatic long_lead_frame(int lead_value);
+    rx_unlock();
+    set_ctrl(0, 0);
+    h_active = 144;
+    h_total = 297;
+    hs_start = 146;
+    hs_end = 148;
+    v_active = 48;
+    v_total = 71;
+    vs_start = 50;
+    vs_end = 51;
+    lead = lead_value;
+    latency_ns[0] = 5.0;
+    latency_ns[1] = 5.0;
+    mesh_affine(600.0, 300.0, 1.2, 1.1, 0.05, 0.1, 2.5, 1.5, 1.0);
+    program_registers();
+    $display("[%0t] stalls: H_TOTAL 297, LEAD %0d, three bands", $realtime, lead);
     set_ctrl(1, 0);
     lock_link();
     wait_bands(3);
@@ -1751,6 +1780,56 @@ module wrp_tb;
     for (int k = rx_log_black.size() - 4; k < rx_log_black.size(); k++)
       if (rx_log_black[k] >= 0 || rx_log_errors[k] != 0) fail("band extrapolated from the held sample not exact");
     rx_timed_pose = 0;
+    blend_start_pose();
+  endtask
+
+  // A new sample 300 cycles after each warp start, while the band before still streams at LEAD 4000: each band
+  // must use the newest sample from before its blend start, the warp start of the band before it
+  task automatic blend_start_pose();
+    int sent [$];
+    int first;
+    int index;
+    int expected;
+    longint start;
+    rx_unlock();
+    set_ctrl(0, 0);
+    h_active = 72;
+    h_total = 200;
+    hs_start = 74;
+    hs_end = 76;
+    v_active = 32;
+    v_total = 52;
+    vs_start = 34;
+    vs_end = 35;
+    lead = 4000;
+    mesh_affine(600.0, 300.0, 1.2, 1.1, 0.05, 0.1, 2.5, 1.5, 3.0);
+    program_registers();
+    $display("[%0t] pose: H_TOTAL 200, LEAD 4000, a new off_u 300 cycles after each warp start", $realtime);
+    send_still_pose(0, 0, 0, 60, 90);
+    sent.push_back(pose_history.size() - 1);
+    set_ctrl(1, 0);
+    lock_link();
+    first = rx_log_candidate.size();
+
+    // Send one sample after each of the warp starts of bands 1 to 3 of the run, as the link places them
+    for (int b = 1; b <= 3 + loop_slack; b++) begin
+      start = link_start(b % 2, lead - 300 + 20) - lead;
+      wait_until(start + 300);
+      queue_pose(pose_word(0, 48 * b, 0, 0, 0, 0, 0, 60, 90, 0, 0), still_pose(48 * b, 0, 0, 60, 90));
+      sent.push_back(pose_history.size() - 1);
+    end
+    wait_bands(first + 4 - rx_log_candidate.size());
+
+    // Band b blends at the warp start of band b - 1, so it uses the sample sent after band b - 2's warp start
+    for (int b = 1; b <= 3 + loop_slack; b++) begin
+      index = first + b;
+      expected = sent[b < 2 ? 0 : b - 2];
+      $display("[%0t] pose: band %0d of the run used pose sample %0d, expected %0d", $realtime, b,
+               rx_log_candidate[index], expected);
+      if (rx_log_candidate[index] != expected)
+        fail($sformatf("band %0d of the run used pose sample %0d, not %0d, the newest before its blend start", b,
+                       rx_log_candidate[index], expected));
+    end
   endtask
 
   // Run the selected test
