@@ -166,8 +166,8 @@ module wrp_tb;
     case (test)
       "workload": limit = 160.0;
       "fabric_over": limit = 115.0;
-      "stalls": limit = 70.0;
-      "mesh": limit = 50.0;
+      "stalls": limit = 150.0;
+      "mesh": limit = 160.0;
       "late": limit = 210.0;
       "late_edge": limit = 95.0;
       "reset_core": limit = 140.0;
@@ -175,7 +175,7 @@ module wrp_tb;
       "reset_reg": limit = 95.0;
       "reset_sweep": limit = 140.0;
       "power_up": limit = 25.0;
-      "pose": limit = 95.0;
+      "pose": limit = 140.0;
       default: limit = 400.0;
     endcase
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = limit;
@@ -827,6 +827,35 @@ module wrp_tb;
     lock_link();
     wait_bands(3);
     expect_late_count(0);
+
+    // A band's blend starts at the warp start of the band before, even while the band two before still streams
+    // from the same band mesh macro, so every band keeps its deadline up to the largest LEAD
+    long_lead_frame(9027);
+    long_lead_frame(32 * 297 - 1);
+  endtask
+
+  // Three bands of 297-cycle lines with a LEAD near one band's scan time, every band exact
+  task automatic long_lead_frame(int lead_value);
+    rx_unlock();
+    set_ctrl(0, 0);
+    h_active = 144;
+    h_total = 297;
+    hs_start = 146;
+    hs_end = 148;
+    v_active = 48;
+    v_total = 71;
+    vs_start = 50;
+    vs_end = 51;
+    lead = lead_value;
+    latency_ns[0] = 5.0;
+    latency_ns[1] = 5.0;
+    mesh_affine(600.0, 300.0, 1.2, 1.1, 0.05, 0.1, 2.5, 1.5, 1.0);
+    program_registers();
+    $display("[%0t] stalls: H_TOTAL 297, LEAD %0d, three bands", $realtime, lead);
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(3);
+    expect_late_count(0);
   endtask
 
   // Directed meshes, one vertex row a case, values in texels
@@ -896,6 +925,54 @@ module wrp_tb;
       if (kept[k]) band_status($sformatf("mesh band %0d (%s)", k, label[k]));
       else print_fetch_beats($sformatf("mesh band %0d (%s)", k, label[k]));
     end
+    widest_band();
+  endtask
+
+  // One band at the widest line, whose last cell uses vertex 31, checked pixel by pixel and read by read
+  task automatic widest_band();
+    int late_base;
+    int beats;
+    int unneeded;
+    longint reads;
+    rx_unlock();
+    set_ctrl(0, 0);
+    reg_read(REG_LATE_COUNT, late_base);
+    h_active = 2232;
+    h_total = 2300;
+    hs_start = 2240;
+    hs_end = 2284;
+    v_active = 16;
+    v_total = 18;
+    vs_start = 16;
+    vs_end = 17;
+    lead = 4000;
+    mesh_affine(600.0, 300.0, 1.0, 1.0, 0.0, 0.0, 2.0, 2.0, 0.0);
+    program_registers();
+    latency_ns[0] = 5.0;
+    latency_ns[1] = 5.0;
+    build_candidate(SPARE, 0, pose_history[$]);
+    band_reads(SPARE);
+    $display("[%0t] mesh: H_ACTIVE 2232, plain mesh, 4-cycle fabric; the band's pixels use %0d tile reads",
+             $realtime, needed_reads.size());
+
+    // Log every tile read from the enable to the band's end, when the next band's walker has not started
+    reads = ar_count[0];
+    read_log.delete();
+    log_reads = 1;
+    set_ctrl(1, 0);
+    lock_link();
+    wait_bands(1);
+    log_reads = 0;
+    reads = ar_count[0] - reads;
+    unneeded = 0;
+    foreach (read_log[k]) if (!needed_reads.exists(read_log[k])) unneeded++;
+    reg_read(REG_FETCH_BEATS, beats);
+    $display("[%0t] mesh: widest band %s, FETCH_BEATS %0d, tile reads %0d, %0d of them not needed", $realtime,
+             last_band_exact() ? "exact" : "not exact", beats, reads, unneeded);
+    if (!last_band_exact()) fail("band at H_ACTIVE 2232 not exact");
+    if (unneeded != 0) fail($sformatf("%0d tile reads that no pixel of the band at H_ACTIVE 2232 needs", unneeded));
+    if (beats != reads) fail($sformatf("FETCH_BEATS %0d differs from the %0d tile reads seen", beats, reads));
+    expect_late_count(late_base);
   endtask
 
   task automatic print_fetch_beats(string label);
@@ -1794,6 +1871,56 @@ module wrp_tb;
     for (int k = rx_log_black.size() - 4; k < rx_log_black.size(); k++)
       if (rx_log_black[k] >= 0 || rx_log_errors[k] != 0) fail("band extrapolated from the held sample not exact");
     rx_timed_pose = 0;
+    blend_start_pose();
+  endtask
+
+  // A new sample 300 cycles after each warp start, while the band before still streams at LEAD 4000: each band
+  // must use the newest sample from before its blend start, the warp start of the band before it
+  task automatic blend_start_pose();
+    int sent [$];
+    int first;
+    int index;
+    int expected;
+    longint start;
+    rx_unlock();
+    set_ctrl(0, 0);
+    h_active = 72;
+    h_total = 200;
+    hs_start = 74;
+    hs_end = 76;
+    v_active = 32;
+    v_total = 52;
+    vs_start = 34;
+    vs_end = 35;
+    lead = 4000;
+    mesh_affine(600.0, 300.0, 1.2, 1.1, 0.05, 0.1, 2.5, 1.5, 3.0);
+    program_registers();
+    $display("[%0t] pose: H_TOTAL 200, LEAD 4000, a new off_u 300 cycles after each warp start", $realtime);
+    send_still_pose(0, 0, 0, 60, 90);
+    sent.push_back(pose_history.size() - 1);
+    set_ctrl(1, 0);
+    lock_link();
+    first = rx_log_candidate.size();
+
+    // Send one sample after each of the warp starts of bands 1 to 3 of the run, as the link places them
+    for (int b = 1; b <= 3 + loop_slack; b++) begin
+      start = link_start(b % 2, lead - 300 + 20) - lead;
+      wait_until(start + 300);
+      queue_pose(pose_word(0, 48 * b, 0, 0, 0, 0, 0, 60, 90, 0, 0), still_pose(48 * b, 0, 0, 60, 90));
+      sent.push_back(pose_history.size() - 1);
+    end
+    wait_bands(first + 4 - rx_log_candidate.size());
+
+    // Band b blends at the warp start of band b - 1, so it uses the sample sent after band b - 2's warp start
+    for (int b = 1; b <= 3 + loop_slack; b++) begin
+      index = first + b;
+      expected = sent[b < 2 ? 0 : b - 2];
+      $display("[%0t] pose: band %0d of the run used pose sample %0d, expected %0d", $realtime, b,
+               rx_log_candidate[index], expected);
+      if (rx_log_candidate[index] != expected)
+        fail($sformatf("band %0d of the run used pose sample %0d, not %0d, the newest before its blend start", b,
+                       rx_log_candidate[index], expected));
+    end
   endtask
 
   // Run the selected test
