@@ -222,8 +222,9 @@ testbench run.
        half of the band mesh that band b, still finishing about 2,800 cycles
        later, is reading.
      - serious
-     - The blend's writes wait until the band that last used the half has
-       released it.
+     - Each band's mesh has its own 32 words of the band mesh memory, so bands
+       b and b+2 share a macro but not words. Only the blend's writes wait,
+       until the band four before has released its part.
      - ``stalls`` and ``mesh`` (consecutive bands compared pixel by pixel)
    * - P3
      - A vertex row of more than 32 vertices does not fit the 12-beat burst,

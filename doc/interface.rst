@@ -756,9 +756,10 @@ to 16b+15, and bands follow one another across frames.
 * The mesh blend for band b+1 starts at band b's warp start. For the first band
   after enable it starts when the core sees the enable. If LEAD is more than
   half the time from the enable to band 0's link start, band 0's warp start,
-  and band 1's blend start, come at that halfway point. The blend writes the
-  band's mesh only after every reader of the previous band to use the same
-  half of the band mesh memory has finished with it. With a fabric inside the
+  and band 1's blend start, come at that halfway point. The blend's pose
+  request and mesh reads never wait for a reader. It writes the band's mesh
+  only after every reader of the previous band to use the same part of the
+  band mesh memory (the band four before) has finished with it. With a fabric inside the
   round trip requirement (the specification, Tolerated fabric round trip), a
   blend writes its last band mesh word at most 4,200 core cycles after it
   starts.

@@ -600,22 +600,25 @@ Mesh path
 The blend for band b+1 starts at band b's warp start. It asks ``wrp_pose`` for
 the pose and pupil extrapolated to band b+1's emission time, selects the four
 meshes, and reads vertex rows b+1 and b+2 of each, eight bursts of 12 beats, 96
-beats in all. A vertex row of 31 vertices (372 bytes) lies in a 512-byte record
+beats in all. A vertex row of up to 32 vertices (384 bytes) lies in a 512-byte record
 so that it never crosses a 4 KB boundary. The basis memories hold one mesh
 each, words 0 to 47 for the top row (beat k in words 4k to 4k+3) and 48 to 95
-for the bottom row. The blend then writes one word a vertex into the idle half
-of the ping-pong band mesh, the half of the band counter's bit 0. The word
+for the bottom row. The blend then writes one word a vertex, 32 words, into
+the band's own part of the band mesh memory. Bit 0 of the band tag selects one
+of the two macros and bit 1 their lower or upper 32 words, so bands b and b+2
+share a macro but not words. The word
 holds the top row's six values in bits ``16j`` to ``16j+15`` for j = 0 to 5,
 the bottom row's for j = 6 to 11, and zeros above.
 
-The blend's writes wait until the band that last used that half has released
-it, which happens when the walker and the pixel stream have both finished its
-last line. Band b's stream can still run when band b+1's warp start arrives,
-because a back-pressured band finishes about 1000 cycles before its link time
-ends and band b+1's warp start is 4000 cycles earlier. The half that band b+2
-uses is band b's, so the blend for b+2, started at b+1's warp start, waits for
-band b's release. The blend for band b+1 finds its half released long before
-band b+1's warp start.
+The blend starts, asks for its pose and reads its meshes at the warp start
+without waiting for any reader. Only its first band mesh write waits until the
+band four before, the last to use the same part, has released it, which
+happens when the walker and the pixel stream have both finished its last
+line, long before. Band b's streams can still run when band b+1's warp start
+arrives, because a back-pressured band finishes about 1000 cycles before its
+link time ends and band b+1's warp start is 4000 cycles earlier. The blend for
+band b+2 then writes the macro that band b still reads. A write wins the
+macro's single port, and the setup engine's read waits a cycle.
 
 A fab reset during the mesh reads discards the partial rows, and the blend
 issues every read of the band again once ``fab_alive`` rises.
