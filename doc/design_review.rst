@@ -213,7 +213,7 @@ testbench run.
        still on their way, so the first pixel reaches the FIFO one round trip
        after the first coordinate and the 15-cycle latency never holds.
      - serious
-     - The band's first coordinate waits for the reads of its first span, the
+     - The band's first coordinate waits for the reads of its first two spans, the
        previous band's last FIFO word and almost-full low. LATENCY then reads
        15.
      - ``workload`` (LATENCY 15 in both modes)
@@ -253,7 +253,7 @@ testbench run.
        the same entries, and small-panel bands went black from pixel 0.
      - serious
      - The first coordinate waits for every read requested up to the end of
-       the first span's lookups, counted in request order.
+       the second span's lookups, counted in request order.
      - ``stalls``, ``mesh`` and ``late``
    * - P7
      - In the routed and extracted block (run final_01, SS) the search for the

@@ -749,7 +749,7 @@ to 16b+15, and bands follow one another across frames.
 * Its warp start is LEAD core cycles earlier. At the warp start, if band b's
   mesh is ready, the fetch walker and the pixel stream start the band. The
   band's first coordinate is issued once every tile read requested up to the
-  end of the walker's lookups for the band's first span has returned, the
+  end of the walker's lookups for the band's second span (or its only span) has returned, the
   previous band's last output FIFO word has been written (or that band
   abandoned), and the FIFO is not almost full (at least 32 free pixel places).
   Its first pixels then reach the FIFO without a stall, and LATENCY reads 15.

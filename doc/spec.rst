@@ -163,10 +163,12 @@ cycle into the output FIFO.
 
 A band's first coordinate is issued only when three conditions hold together:
 every tile read that the walker has requested up to the end of its lookups for
-the band's first span has filled, counted in request order, the previous band's
-last FIFO word has been written (or that band abandoned), and the FIFO's
-almost-full flag is low. The pixels of the first span then hit at C4, and with
-the pipeline empty at least 32 pixel places are free, so the first word is
+the band's second span (or its only span) has filled, counted in request order,
+the previous band's last FIFO word has been written (or that band abandoned),
+and the FIFO's almost-full flag is low. The pixels of the first two spans then
+hit at C4. Pixel 8, the second span's first, is compared in cycle 12, and a
+miss there would stall the first word's write in cycle 14. With the pipeline
+empty at least 32 pixel places are free, so the first word is
 written without a stall.
 
 The first coordinate's pixel reaches the FIFO in the word that it shares with
@@ -459,8 +461,9 @@ estimates).
      - 189 core cycles, 159 ns, 127 fab cycles
 
 The model leaves out the block's own mesh beats, so the integration
-requirement on the fabric was measured on the RTL, with a probe bench outside
-the repository. With the steepest allowed mesh uniform over two bands, LEAD
+requirement on the fabric was measured on the RTL of commit e7158f8, with a
+probe bench outside the repository, and release 1.4's RTL gave the same
+figures. With the steepest allowed mesh uniform over two bands, LEAD
 4000, back-pressure on and a fabric of fixed round trip and full bandwidth that
 returns waiting ID 0 beats first, both bands kept their deadline at a round
 trip of up to 171 fab cycles at 64 entries and 119 at 32, and a band went late

@@ -95,15 +95,11 @@ Verilator, Icarus Verilog for the own scan and four-state scripts, and for `make
     make model       # the Murphi models of the fence
     make place       # synthesis, floorplan, power grid and placement
     make signoff     # every stage to GDS, sign-off's parasitics, the post-route ECO (make eco), the sign-off
-                     # command on the ECO's database (variant base-eco), the hand-off views and the own scripts;
-                     # then the odd-parity ECO on that database (make eco-parity, variant base-eco-parity),
-                     # its sign-off (signoff/wrp_parity.toml), its views and its own scripts
-    make views       # the hand-off views alone, from the final database and a finished sign-off run;
-                     # VIEWS_OF=parity gives those of the odd-parity ECO
+                     # command on the ECO's database (variant base-eco), the hand-off views and the own scripts
+    make views       # the hand-off views alone, from the final database and a finished sign-off run
     make ci          # the landing checks
 
-`make views` writes `build/views/` (`make views VIEWS_OF=parity`:
-`build/views-parity/`, from the parity ECO's database and its sign-off run): the GDS, a LEF abstract, Liberty timing
+`make views` writes `build/views/`: the GDS, a LEF abstract, Liberty timing
 models at SS, TT and FF (each written in a session of its own), the netlist
 with scan, the SPEF that sign-off extracted at each corner, stand-alone SDCs
 for func and shift with the port references written out as numbers, and the
@@ -116,7 +112,7 @@ folder holds them from inputs of the same content. It hashes the RTL,
 platform, the tools' versions and the pinned thread counts, writes the key
 beside the final database, and runs every stage again when the key differs
 (`make flow-key` prints it). The ECO, the sign-off runs, the views and the
-own scripts always run. Release 1.3 was built from an empty build folder, so every stage ran.
+own scripts always run.
 
 The test command is `make ci`. It runs the bench, the mutant check and coverage, the
 flow through detailed placement without the setup repair that `make place`
@@ -125,6 +121,19 @@ adds, `signoff run --early` on the placed database and
 settings to the floorplan and scan rules. Build products go under `build/`.
 
 ## RTL freeze
+
+The RTL is frozen at commit e7158f8, `rtl/` and `design.json` as they stand
+there, which mends six faults of release 1.4's RTL against the interface and
+carries odd lane parity in `rtl/wrp_link.sv`. After it, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit message,
+and a new bench, mutant and coverage run.
+
+The odd-parity ECO of release 1.4 (`eco/parity/`, `flow/eco_parity.tcl`,
+`signoff/wrp_parity.toml`) stays in the tree outside the build and the
+landing checks. It runs at commit c7a6e5b (`make parity-sources`, `make
+parity-synth`, `make eco-parity` after `make signoff`).
+
+The earlier freeze, up to release 1.4:
 
 The RTL is frozen at commit f4a66ff ("RTL: re-pipeline the paths that missed
 at placement"): `rtl/` and `design.json` as they stand there. After it, an RTL
