@@ -232,7 +232,7 @@ module wrp_sched_band
   assign pix_active = pix_run_q | pix_start;
   // Launch nothing in the cycle that enable falls, since the stop's aborts only reach streams already active
   assign walk_launch = running & enable & walk_wait_q & ~walk_active & ~(kill_valid & (kill_band == walk_wait_tag_q));
-  // A band's first coordinate waits for its first span's reads and for the previous band's last word, so the
+  // A band's first coordinate waits for its first two spans' reads and for the previous band's last word, so the
   // pipeline is empty and the first word is written 15 cycles after the first coordinate
   assign pix_launch = running & enable & pix_wait_q & ~pix_active & ~flight_q & ~(kill_valid & (kill_band == pix_wait_tag_q))
                     & first_ready & (first_band == pix_wait_tag_q) & ~almost_full;

@@ -163,7 +163,7 @@ module wrp_sched_tags
   logic [TAG_ENTRIES-1:0]       free_now;
   logic [3:0]                   doomed_q;
   logic                         first_done_q;
-  logic                         first_span;
+  logic                         first_spans_end;
   logic [READ_COUNT_W-1:0]      reads_out_q;
   logic [READ_COUNT_W-1:0]      reads_out_next;
   logic [READ_COUNT_W-1:0]      first_wait_q;
@@ -481,11 +481,14 @@ module wrp_sched_tags
     end
   end
 
-  // Hold the band's first coordinate until every read requested up to its first span has filled. Fills
-  // return in request order, so counting them down is exact, while a test of the entries' requested
-  // states would also wait for halves that later spans asked for. The count is taken from reads_out_q
-  // in the cycle after the span's last lookup, which keeps the commit off the count's carry chain.
-  assign first_span = (l2_band_q == first_band) & (l2_span_q == '0);
+  // Hold the band's first coordinate until every read requested up to its second span has filled. Pixel 8, the
+  // second span's first, reaches the compare in cycle 12 after the first coordinate, and a miss there would land
+  // its stall on the first FIFO word's write in cycle 14. Fills return in request order, so counting them down is
+  // exact, while a test of the entries' requested states would also wait for halves that later spans asked for.
+  // The count is taken from reads_out_q in the cycle after the span's last lookup, which keeps the commit off the
+  // count's carry chain. A band of one span waits for that span alone.
+  assign first_spans_end = (l2_band_q == first_band) & l2_span_last_q
+                         & ((l2_span_q == SPAN_INDEX_W'(1)) | ((l2_span_q == '0) & l2_band_last_q));
   assign first_wait = first_load_q ? reads_out_q : first_wait_q;
 
   always_ff @(posedge clk) begin
@@ -502,7 +505,7 @@ module wrp_sched_tags
         first_band <= walk_begin_band;
         first_done_q <= 1'b0;
         first_wait_q <= '0;
-      end else if (l2_commit && first_span && l2_span_last_q) begin
+      end else if (l2_commit && first_spans_end) begin
         first_done_q <= 1'b1;
         first_load_q <= 1'b1;
       end else if (fill_valid && first_wait != '0) begin

@@ -165,7 +165,7 @@ module wrp_tb;
     case (test)
       "workload": limit = 160.0;
       "fabric_over": limit = 115.0;
-      "stalls": limit = 70.0;
+      "stalls": limit = 140.0;
       "mesh": limit = 50.0;
       "late": limit = 210.0;
       "late_edge": limit = 95.0;
@@ -783,6 +783,7 @@ module wrp_tb;
   // Fence stalls and back-pressure under a disturbed fabric
   task automatic test_stalls();
     int status;
+    int latency;
     string why;
     small_panel(6, 150);
     lead = 1800;
@@ -825,6 +826,34 @@ module wrp_tb;
     set_ctrl(1, 0);
     lock_link();
     wait_bands(3);
+    expect_late_count(0);
+
+    // Alternate the next band's mesh beats with the first tile beats of each band. Pixel 8 of each band starts a
+    // tile column that the first span does not touch, so its fills come after the first span's.
+    $display("[%0t] stalls: 3 x 2 grid, mesh and tile beats alternating at each warp start, four bands", $realtime);
+    rx_unlock();
+    set_ctrl(0, 0);
+    small_panel(2, 279);
+    v_total = 44;
+    lead = 1468;
+    grid_nx = 3;
+    grid_ny = 2;
+    mesh_affine(599.5, 303.5, 1.0, 1.0, 0.0, 0.0, 0.0, 0.0, 0.0);
+    program_registers();
+    send_still_pose(0, 0, 0, 16, 16);
+    latency_ns[0] = 5.0;
+    latency_ns[1] = 5.0;
+    interleave_random = 0;
+    set_ctrl(1, 0);
+    lock_link();
+
+    // Read LATENCY after each band, which started on time if it is exact
+    for (int b = 0; b < 4 + loop_slack; b++) begin
+      wait_bands(1);
+      reg_read(REG_LATENCY, latency);
+      $display("[%0t] stalls: LATENCY %0d after band %0d", $realtime, latency, b);
+      if (last_band_exact() && latency != 15) fail($sformatf("LATENCY %0d after an exact band, expected 15", latency));
+    end
     expect_late_count(0);
   endtask
 
@@ -1078,8 +1107,8 @@ module wrp_tb;
     stop_window(3, 6, 0);
 
     // Find the earliest stop after which LATENCY is set, starting where it lay with this fabric when the run
-    // was written (165 cycles after the warp start)
-    lead_value = stop_base + 165;
+    // was last measured (196 cycles after the warp start)
+    lead_value = stop_base + 196;
     latency_trial(lead_value, set);
     direction = set ? -1 : 1;
     for (int k = 0; k < 40 && set == (direction < 0); k++) begin
