@@ -368,24 +368,25 @@ module wrp_sched
   );
 
   wrp_sched_status u_status (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .late         (late),
-    .pix_start    (pix_start),
-    .pix_band     (pix_band),
-    .pix_issue    (pix_issue),
-    .wrote_first  (wrote_first),
-    .wrote_last   (wrote_last),
-    .wrote_band   (wrote_band),
-    .request_push (request_push),
-    .request_mask (request_mask),
-    .band_walked  (band_walked),
-    .walked_band  (walked_band),
-    .walk_abort   (walk_abort),
-    .late_count   (late_count),
-    .band_cycles  (band_cycles),
-    .latency      (latency),
-    .fetch_beats  (fetch_beats)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .late          (late),
+    .pix_start     (pix_start),
+    .pix_band      (pix_band),
+    .pix_issue     (pix_issue),
+    .wrote_first   (wrote_first),
+    .wrote_last    (wrote_last),
+    .wrote_band    (wrote_band),
+    .request_push  (request_push),
+    .request_mask  (request_mask),
+    .band_walked   (band_walked),
+    .walked_band   (walked_band),
+    .abandon_valid (abandon_valid),
+    .abandon_band  (abandon_band),
+    .late_count    (late_count),
+    .band_cycles   (band_cycles),
+    .latency       (latency),
+    .fetch_beats   (fetch_beats)
   );
 
 endmodule

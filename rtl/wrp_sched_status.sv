@@ -18,7 +18,8 @@ module wrp_sched_status
   input  logic [5:0]               request_mask,
   input  logic                     band_walked,
   input  logic [BAND_TAG_W-1:0]    walked_band,
-  input  logic                     walk_abort,
+  input  logic                     abandon_valid,
+  input  logic [BAND_TAG_W-1:0]    abandon_band,
 
   output logic [15:0]              late_count,
   output logic [17:0]              band_cycles,
@@ -41,11 +42,16 @@ module wrp_sched_status
   logic                            first_count_q;
   logic                            last_count_q;
   logic [2:0]                      beats_q;
+  logic [BAND_TAG_W-1:0]           beats_band_q;
   logic                            walked_q;
   logic [BAND_TAG_W-1:0]           walked_tag_q;
-  logic                            abort_q;
+  logic                            abandon_q;
+  logic [BAND_TAG_W-1:0]           abandon_band_q;
+  logic                            count_restart;
+  logic [23:0]                     beat_base;
   logic [23:0]                     beat_sum;
   logic [23:0]                     beat_count_q;
+  logic [BAND_TAG_W-1:0]           count_band_q;
   logic [1:0][23:0]                walked_beats_q;
   logic [1:0][BAND_TAG_W-1:0]      walked_band_q;
   logic [BAND_TAG_W-1:0]           last_band_q;
@@ -119,32 +125,44 @@ module wrp_sched_status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_q <= '0;
+      beats_band_q <= '0;
       walked_q <= 1'b0;
       walked_tag_q <= '0;
-      abort_q <= 1'b0;
+      abandon_q <= 1'b0;
+      abandon_band_q <= '0;
     end else begin
       beats_q <= request_push ? 3'(request_mask[0]) + 3'(request_mask[1]) + 3'(request_mask[2]) + 3'(request_mask[3]) + 3'(request_mask[4]) + 3'(request_mask[5]) : 3'd0;
+      beats_band_q <= walked_band;
       walked_q <= band_walked;
       walked_tag_q <= walked_band;
-      abort_q <= walk_abort;
+      abandon_q <= abandon_valid;
+      abandon_band_q <= abandon_band;
     end
   end
 
-  assign beat_sum = beat_count_q + 24'(beats_q);
+  // A stop or an abandon can drop a band's last lookups after the walker has left the band, and then band_walked
+  // never comes. The count therefore starts again when its band is abandoned or when another band's beats arrive.
+  assign count_restart = (abandon_q & (abandon_band_q == count_band_q)) | ((beats_q != '0) & (beats_band_q != count_band_q));
+  assign beat_base = count_restart ? '0 : beat_count_q;
+  assign beat_sum = beat_base + 24'(beats_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count_q <= '0;
+      count_band_q <= '0;
       walked_beats_q <= '0;
       walked_band_q <= '0;
-    end else if (abort_q) begin
-      beat_count_q <= '0;
-    end else if (walked_q) begin
-      beat_count_q <= '0;
-      walked_beats_q[walked_tag_q[0]] <= beat_sum;
-      walked_band_q[walked_tag_q[0]] <= walked_tag_q;
     end else begin
-      beat_count_q <= beat_sum;
+      if (beats_q != '0) begin
+        count_band_q <= beats_band_q;
+      end
+      if (walked_q) begin
+        beat_count_q <= '0;
+        walked_beats_q[walked_tag_q[0]] <= beat_sum;
+        walked_band_q[walked_tag_q[0]] <= walked_tag_q;
+      end else begin
+        beat_count_q <= beat_sum;
+      end
     end
   end
 

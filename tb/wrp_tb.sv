@@ -167,7 +167,7 @@ module wrp_tb;
       "fabric_over": limit = 115.0;
       "stalls": limit = 140.0;
       "mesh": limit = 50.0;
-      "late": limit = 210.0;
+      "late": limit = 320.0;
       "late_edge": limit = 95.0;
       "reset_core": limit = 120.0;
       "reset_fab": limit = 125.0;
@@ -1124,7 +1124,76 @@ module wrp_tb;
     stop_check(16);
   endtask
 
-  // Late bands with 1, 20 and every entry pending, enable falling mid-band, and stops swept over a band start
+  // Stop at offset cycles before the end of band 1's scan, enable again and compare band 0's FETCH_BEATS with the
+  // tile reads that the fabric saw up to band 1's warp start
+  task automatic stop_near_end(int offset);
+    longint reads;
+    int beats;
+    wait_until(link_start(1, longint'(offset) + 50 - 32 * longint'(h_total)) + 32 * longint'(h_total) - offset);
+    rx_unlock();
+    set_ctrl(0, 0);
+    watch_stop();
+    expect_no_reads("the next enable");
+    reads = ar_count[0];
+    set_ctrl(1, 0);
+    lock_link();
+    wait_until(link_start(1, 0) - lead);
+    reads = ar_count[0] - reads;
+    wait_bands(1);
+    reg_read(REG_FETCH_BEATS, beats);
+    $display("[%0t] late: stop %0d cycles before the end of band 1, then band 0 FETCH_BEATS %0d, tile reads %0d",
+             $realtime, offset, beats, reads);
+    if (!last_band_exact()) fail("band 0 after a stop near the end of band 1 not exact");
+    if (beats != reads) fail($sformatf("FETCH_BEATS %0d after a stop differs from the %0d tile reads seen", beats, reads));
+  endtask
+
+  // Pause the fabric's R channel at offset cycles before the end of band 1's scan until the band has closed late,
+  // and compare the next band's FETCH_BEATS with the tile reads that the fabric saw for it
+  task automatic pause_near_end(int offset);
+    longint start;
+    longint reads;
+    int beats;
+    start = link_start(1, longint'(offset) + 50 - 32 * longint'(h_total));
+    wait_until(start + 32 * longint'(h_total) - offset);
+    rx_late_allowed = 1;
+    r_pause = 1;
+    wait_band_closed(1, start);
+    r_pause = 0;
+    rx_late_allowed = 0;
+    wait_until(link_start(0, lead + 50) - lead);
+    reads = ar_count[0];
+    wait_until(link_start(1, 0) - lead);
+    reads = ar_count[0] - reads;
+    wait_bands(1);
+    reg_read(REG_FETCH_BEATS, beats);
+    $display("[%0t] late: R paused %0d cycles before the end of band 1 (%s), then band 0 FETCH_BEATS %0d, tile reads %0d",
+             $realtime, offset, rx_log_black[$ - 1] >= 0 ? "late" : "on time", beats, reads);
+    if (!last_band_exact()) fail("band 0 after a late band 1 not exact");
+    if (beats != reads) fail($sformatf("FETCH_BEATS %0d after a late band differs from the %0d tile reads seen", beats, reads));
+  endtask
+
+  // Stops and a fabric pause near the end of a band whose walker waits for free entries up to its last lookups,
+  // because every line reads its own tile rows. A stop from about 1,610 to 1,590 cycles before the end of band 1,
+  // or a pause from about 2,080 to 2,040, finds the walker past the band's last span with lookups still waiting.
+  task automatic stops_near_end();
+    int stop_offsets [3] = '{1593, 1601, 1609};
+    $display("[%0t] late: stops and a pause near the end of a band, lines 24 texel rows apart", $realtime);
+    rx_unlock();
+    set_ctrl(0, 0);
+    watch_stop();
+    blank_cycles = 5400;
+    small_panel(2, late_line);
+    mesh_affine(600.0, 300.0, 1.2, 24.0, 0.05, 0.1, 2.5, 1.5, 1.5);
+    program_registers();
+    expect_no_reads("the next enable");
+    set_ctrl(1, 0);
+    lock_link();
+    foreach (stop_offsets[k]) stop_near_end(stop_offsets[k]);
+    pause_near_end(2060);
+  endtask
+
+  // Late bands with 1, 20 and every entry pending, enable falling mid-band, stops swept over a band start, and
+  // stops near a band's end
   task automatic test_late();
     int late_base;
     int late_now;
@@ -1168,6 +1237,7 @@ module wrp_tb;
     wait_bands(1);
     if (!last_band_exact()) fail("band after the restart not exact");
     stop_sweep();
+    stops_near_end();
   endtask
 
   // First word of a band written as the band is declared late: the first tile read of each band is
