@@ -534,7 +534,8 @@ back-pressure would otherwise hold the warp to the link's rate.
 
 These are model estimates of BAND_CYCLES for band 0. The ``workload`` run of
 the testbench measures the lens case on the RTL with CTRL.bp_off set and a
-fabric round trip of 125 ns (100 fab cycles) at full bandwidth.
+fabric round trip of 125 ns (100 fab cycles) at full bandwidth. The RTL
+figures below are from that run on commit e7158f8.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +547,7 @@ fabric round trip of 125 ns (100 fab cycles) at full bandwidth.
      - Run
    * - BAND_CYCLES
      - 34,588
-     - 35,172
+     - 35,137
      - ``workload``, CTRL.bp_off set, 125 ns
    * - FETCH_BEATS
      - 19,703
