@@ -194,7 +194,7 @@ same.
   router) on every one of five attempts on an ECO-routed database
   (runs/eco_03.rst), so the flow runs one round.
 
-The four mutants that survive the bench are listed, with the argument for
+The five mutants that survive the bench are listed, with the argument for
 each, in tb/README.rst.
 
 The sign-off command judges everything it measures. The project's own
