@@ -20,12 +20,19 @@ signed off. One project target that the sign-off command does not measure,
 the ``core_clk`` insertion, is still missed (see `Open items`_).
 
 Release 1.4 (commit 5e9d529, variant ``base-eco-parity``,
-runs/release_1_4.rst) is release 1.3's database with one late change, odd
-lane parity, made as an ECO (see `Odd lane parity (release 1.4)`_). One
-``make signoff`` from an empty build folder rebuilt release 1.3's database,
-byte for byte in DEF and netlist, made the ECO on it and judged both. The
-figures on this page hold for both releases unless that section gives
-another.
+runs/release_1_4.rst) is release 1.3's database with odd lane parity made as
+an ECO (see `Odd lane parity`_). One ``make signoff`` from an empty build
+folder rebuilt release 1.3's database, byte for byte in DEF and netlist, made
+the ECO on it and judged both. Its views are built at commit c7a6e5b with
+``make views VIEWS_OF=parity``. The figures on this page hold for both
+releases.
+
+The RTL at this commit mends six faults of release 1.4's RTL against the
+interface and carries odd lane parity itself (the README, RTL freeze). Its
+database has not yet been carried through the post-route ECO and the
+sign-off command, so no figure on this page comes from it, and views built
+from it are not released (see `Open items`_). The port rules and fabric
+requirements on this page are those of the repaired RTL.
 
 Release 1.3 has the RTL and flow of release 1.2 (commit 25156d7,
 runs/release_1_2.rst) and rebuilds its database. It differs in the ``shift``
@@ -42,14 +49,11 @@ both modes, the lane outputs and clock slew meet in release 1.3, and the
 Views
 -----
 
-``make views`` writes the views of release 1.3's database (variant
-``base-eco``) into ``build/views``, and ``make views VIEWS_OF=parity`` those
-of release 1.4's (variant ``base-eco-parity``) into ``build/views-parity``.
-Each expects the final database of its variant and the parasitics that the
-sign-off command extracted from it (``build/signoff/wrp`` or
-``build/signoff/wrp-parity``), and stops if either is missing. ``make
-signoff`` runs both, each after its sign-off run. Views are build products and
-are not committed.
+``make views`` writes the views of the released database (variant
+``base-eco``) into ``build/views``. It expects the final database and the
+parasitics that the sign-off command extracted from it (``build/signoff/wrp``),
+and stops if either is missing. ``make signoff`` runs it after its sign-off
+run. Views are build products and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -457,50 +461,16 @@ database or a corner's SPEF is missing.
      - chain data
      - chain data, no clock (see `Scan`_)
 
-Odd lane parity (release 1.4)
------------------------------
+Odd lane parity
+---------------
 
-Release 1.4 is release 1.3's database with one late change, odd lane parity,
-made as an ECO on the routed database (the specification, Late changes). Bit
-11 of each lane's word now makes the count of ones in the word odd, so a lane
+Bit 11 of each lane's word makes the count of ones in the word odd, so a lane
 stuck at 0 or a PHY input left open fails the PHY's parity check at its first
 word. Every word is odd from the first lane clock period after the core reset
 ends, a disabled link's 0x800 included. A word that an asserted core reset
 cuts short can carry a wrong parity, and while the core domain is in reset
-the data wires stay at 0 and the lane clocks low, as before. The interface's
-section "Link" gives the format.
-
-The ECO inverts each lane's parity bit on its way into the launch flop of
-``lnk_dN[5]``. The gate that carried the bit there is shared with the word
-register's hold path, so each lane gets a copy of that NAND2x1 with its word
-input taken from the net of opposite polarity: three cells
-(``eco_parity_copy_0`` to ``_2``) and ten rerouted nets. No placed cell moved,
-and the ports, pins, outline, clock tree, launch flops, lane clock paths and
-the layers from V7 up are unchanged.
-
-``make views VIEWS_OF=parity`` writes release 1.4's views into
-``build/views-parity``, from variant ``base-eco-parity`` and the parasitics
-of its own sign-off run (``build/signoff/wrp-parity``). They are the same
-set as release 1.3's. Against release 1.3's views:
-
-- ``wrp.lef`` is the same;
-- ``wrp_func.sdc`` and ``wrp_shift.sdc`` hold the same lines. Only the order
-  of the macros' derate lines differs, and it changes from one session to
-  the next;
-- ``wrp.v`` has the three NAND2x1 cells and their nets, and the GDS and SPEF
-  differ in the ten rerouted nets;
-- the timing models' area grows by the three cells (0.264 um2), and the setup
-  and hold of ``scan_in[9]`` move by 0.002 ps. No arc to a lane pin changes,
-  because the launch flops and their paths to the pins are untouched;
-- the per-lane skew report gives the same offsets as release 1.3's, line for
-  line.
-
-In ``make signoff``'s sign-off runs of the same build, every setup and hold
-figure of release 1.4 equals release 1.3's, on the same paths. The changed
-paths end at the D pins of the ``lnk_dN[5]`` launch flops, which keep more
-than 300 ps of setup at SS and 110 ps of hold at FF (runs/release_1_4.rst).
-The power at TT for the chip's budget is 59.561 mW, 0.006 mW above release
-1.3's. The figures on the rest of this page hold for both releases.
+the data wires stay at 0 and the lane clocks low. The interface's section
+"Link" gives the format.
 
 Resets
 ------

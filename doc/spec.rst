@@ -535,7 +535,8 @@ back-pressure would otherwise hold the warp to the link's rate.
 These are model estimates of BAND_CYCLES for band 0. The ``workload`` run of
 the testbench measures the lens case on the RTL with CTRL.bp_off set and a
 fabric round trip of 125 ns (100 fab cycles) at full bandwidth. The RTL
-figures below are from that run on commit e7158f8.
+figures below are from that run on the RTL of commit e7158f8 with the bench
+of 60bfe16.
 
 .. list-table::
    :header-rows: 1

@@ -344,3 +344,12 @@ configuration, were written by parity_03's run.
      - routing, DRC and LVS pass
      - 3 cells added, 0 removed, resized or moved; 85,955 cells, 58.4% of the core
      - both release runs SIGNOFF PASS (wrp 29 pass, wrp-parity 30 pass; rtl 7 of 7 and record 17 of 17 in each); release 1.3's database byte for byte again; ECO as parity_02, frozen and goals pass; timing and link skew as release 1.3; clock tree 78.9/361.5 ps (insertion missed, pending)
+   * - final_05
+     - the RTL frozen at e7158f8 (six mends, parity in the RTL), make signoff from empty, to the final stage of base; stopped before the post-route ECO and sign-off
+     - -58.3 at SS, global-route parasitics
+     - -1,396
+     - +5.3 at SS, global-route parasitics
+     - none, 868 mm
+     - 0 router violations after six passes
+     - 78,544 cells synthesized
+     - not judged: bench 12 of 12, coverage and mutants pass on its RTL; layout not signed off

@@ -1,0 +1,196 @@
+final_05: the repaired RTL through the flow
+===========================================
+
+final_05 is the first layout run of the RTL frozen at e7158f8, which mends six
+faults of release 1.4's RTL against the interface and carries odd lane parity
+in ``rtl/wrp_link.sv``. It is one ``make signoff THREADS=13 ECO_CORES=14``
+from an empty build folder in a fresh clone of e7158f8, started at 17:45:38.
+The clone was moved to 66d3c2f at 19:13, during the clock tree stage. The two
+commits have the same RTL, ``design.json``, flow, constraints, configurations
+and Makefile, and differ in the bench (the tests of two of the mends and the
+new offset of the ``late`` run's stop sweep), in documents and in
+``tb/README.rst``.
+
+The faults and their mends
+--------------------------
+
+Release 1.4's RTL broke six rules of the interface and the requirements on
+legal input. Each mend has a test inside an existing bench run, which fails on
+release 1.4's RTL (``rtl/`` at 504b985, release 1.4's function with parity in
+the RTL) and passes on the RTL of e7158f8, with the bench of 66d3c2f. Each
+failing run was made with the new bench around the old RTL, in a scratch copy
+outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Fault
+     - Cause and mend
+     - Test
+     - Release 1.4 RTL, then e7158f8
+   * - H_ACTIVE 2232: the last cell read a vertex that the blend never wrote
+     - ``wrp_blend`` wrote vertices 0 to 30 of a row, and cell 30 uses
+       vertex 31. The blend now writes all 32.
+     - ``mesh``: one 2232-pixel band (H_TOTAL 2300, LEAD 4000, plain mesh,
+       4-cycle fabric), exact, LATE_COUNT unchanged, every tile read one that
+       its pixels use, FETCH_BEATS equal to the reads seen
+     - black from pixel 2152, 230 reads not needed, LATE_COUNT 1; then exact,
+       16,780 reads, all needed
+   * - The mesh blend waited for its half of the band mesh before it read
+       the pose and the meshes
+     - ``blend_issue`` waited for the half's release, and at LEAD near one
+       band's scan time the release comes about 1,200 cycles before the next
+       warp start, less than the blend's 1,920 cycles of vertex work. Each of
+       the four band tags now has its own 32 words of the band mesh memory
+       (tag bit 0 the macro, bit 1 the lower or upper words). The blend,
+       its pose and its reads start at the warp start, and only its first
+       write waits for the band four before to release its part.
+     - ``stalls``: three bands of 297-cycle lines at LEAD 9027 and at 9503;
+       ``pose``: 72-pixel bands with LEAD 4000 and a new sample 300 cycles
+       after each warp start, which no band may use
+     - band 2 black at both LEADs, and one band used the late sample; then
+       every band exact and each band used the sample before its blend
+       start
+   * - LATENCY above 15 when the second span's tiles came late
+     - The first coordinate waited only for the reads up to the end of the
+       first span's lookups, and pixel 8's miss stalled the first word's
+       write. It now waits for those of the second span (or the only span).
+     - ``stalls``: four bands of a 3 x 2 grid (H_TOTAL 279, LEAD 1468) with
+       ID 0 and ID 1 beats alternating, LATENCY 15 after every exact band
+     - 41 on all four bands; then 15
+   * - Status registers read 0 in the first reg_clk cycles after a reg reset
+     - ``wrp_regs`` acknowledged a status read at once from a snapshot that
+       the reg reset had cleared. A status read after a reg reset now waits
+       for a snapshot taken after it (acknowledged at most 11 reg_clk cycles
+       after the release).
+     - ``reset_reg``: twelve 100 ns reg resets, each followed by one read of
+       STATUS, LATE_COUNT, BAND_CYCLES or FETCH_BEATS 0, 2 or 4 cycles after
+       the release, equal to the value before
+     - all twelve read 0; then all equal
+   * - FETCH_BEATS of the band after a stop or a late band also counted the
+       band cut short
+     - The count was cleared only by ``walk_abort`` or ``band_walked``, and a
+       stop or abandon that drops the band's last lookup gives neither. The
+       count now starts again when its band is abandoned (every band is at a
+       stop) or when another band's beats arrive.
+     - ``late``: two bands of lines 24 texel rows apart, three stops 1,593
+       to 1,609 cycles before band 1 ends and a fabric pause that makes
+       band 1 late, each followed by a band whose FETCH_BEATS must equal the
+       reads seen
+     - 3,043, 3,043, 3,039 and 3,035 against 1,523; then 1,523
+   * - A pose sample offered as core_rst_n fell was accepted and then lost
+     - ``pose_ready`` saw the core reset through two synchronizers, 3 or 4
+       fab_clk edges late. A second ``wrp_reset_sync`` of ``core_rst_n`` on
+       fab_clk now gates ``pose_ready`` from the fall of the reset.
+     - ``reset_core``: four 100 ns core resets 0.1 to 1.0 ns after the edge
+       at which a new sample is offered; the bench's pose source also fails a
+       run in which ``pose_ready`` is high at an edge after either reset
+       falls
+     - four samples taken in reset and lost; then none taken
+
+The fault 5 test rests on timing windows of about 20 core cycles that were
+found with a probe bound into the RTL outside the bench, which is not kept.
+A change of the walker, the tag table or the output FIFO's timing can move
+them, and the test would then pass on a faulty RTL. The stop sweep of
+``late`` now searches for the LATENCY boundary 196 cycles after the warp
+start (165 before), and the pixel stream's start window was not found again
+with a probe.
+
+Bench, coverage and mutants
+---------------------------
+
+``signoff run signoff/wrp.toml --only lock,design,bench,mutants,coverage -j 8``
+on the RTL of e7158f8 with the bench of 60bfe16:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 118 s
+           note: the runs took 91 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 127 s
+   PASS  mutants      2 of 2 items passed, 617 s
+   figures: bench_band_cycles=35137
+
+Coverage is 99.6% of lines (2,495 of 2,504) and 99.4% of branches (934 of
+940). The mutant check caught 29 of 30 mutants and 16 of 20 in control logic,
+with one more proved equivalent. Of the five survivors, three are the ones
+that the bench notes already argued (now 22, 104 and 108), and 92 is the
+former 93 under a new number. Mutant 96 is new: it treats every register read
+as a status read, which after a register reset delays the acknowledge of
+another register's read within the 16 cycles that the interface allows, so no
+rule at the ports tells it apart (tb/README.rst, Surviving mutants). The bench
+runs take 91 s in all on a loaded machine (65 s before the new tests), over
+the 40 s that the sign-off command advises, so the gate-level and mutant
+checks take longer.
+
+``bash .ci/run`` on a clean clone of dd47454 with an empty HOME passed
+(CI EXIT 0, 44 minutes beside the layout run).
+
+The round-trip probe of the specification (Tolerated fabric round trip), a
+bench outside the repository, kept both bands of the steepest allowed mesh at
+a fabric latency of 170 fab cycles at 64 entries and 118 at 32, and a band
+went late at 171 and 119, the figures of release 1.4's RTL. Its blends wrote
+their last band mesh word 2,999 to 4,005 core cycles after they started.
+
+The flow
+--------
+
+Every stage ran from synthesis. Figures at SS 0.63 V 100 C in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis
+     - 10 min
+     - 78,544 cells, 20,527 um2 with the macros (78,481 for release 1.4's
+       patched RTL)
+   * - floorplan to detailed placement
+     - 32 min
+     - core clocks met with ideal clocks and placement parasitics (worst
+       slack 0.0 ps without the lane clocks); the lane clocks read -122.7 ps
+       before their tree, as in every run (place_02)
+   * - clock tree, with setup and hold repair
+     - 73 min
+     - setup before repair -78.9 ps over 729 endpoints
+       (``u_sched.u_tags.reads_out_q[8]``), after it +0.2 ps; setup repair
+       took 50 minutes. Hold repair stopped at its 2,500-iteration cap with
+       2,463 buffers and -48.2 ps left at one scan input
+       (``u_sched.u_timing.step_q[0]/SI``)
+   * - global routing, with setup and hold repair
+     - 21 min
+     - no overflow, 868 mm of wire; after repair setup -58.3 ps over 149
+       endpoints (TNS -1,396 ps) and hold +5.3 ps, with global-route
+       parasitics
+   * - detailed routing
+     - 106 min (97 in the router)
+     - 0 violations: 21,412 after the first pass, then 2,017, 1,049, 21, 4
+       and 0. Release 1.4's build routed in 37 minutes
+   * - final stage (fill, report, GDS)
+     - about 20 min
+     - the flow's own IR report reads 2.80% worst drop (17.7 mV), against 3%
+
+.. image:: final_05.png
+
+The picture, drawn from ``6_final.def`` of variant ``base``, shows the same
+floorplan as release 1.4: the cache banks along the north edge, the basis and
+band-mesh memories and the output FIFO along the south and east edges, the
+filters' registers under their banks and the link beside its pins.
+
+What is open
+------------
+
+The build was stopped with the session, after the final stage of
+variant ``base`` and before sign-off's parasitics run, the post-route ECO, the
+sign-off command, the views, the per-lane skew report and the own scripts.
+None of those ran on this database, so it is not signed off, and no setup or
+hold figure with sign-off's parasitics exists for it.
+
+Setup after global routing (-58.3 ps with global-route parasitics) is worse
+than release 1.4's -28.7 ps before its post-route ECO, and the worst paths end
+at the tag table's read counter ``u_sched.u_tags.reads_out_q``, the group
+that release 1.3's ECO mended with useful skew on 43 tag-table registers.
+Whether the post-route ECO closes them was not seen. Detailed routing took
+97 minutes, against 37 in release 1.4's build.

@@ -19,41 +19,33 @@ since the ECO's three cells do not show at its scale.
 
 ## State
 
-Release 1.4 is commit 5e9d529 (runs/release_1_4.rst): odd lane parity,
-made as an ECO on release 1.3's final database (variant `base-eco-parity`)
-and judged by its own configuration, `signoff/wrp_parity.toml`. One `make
+The RTL at this commit, frozen at e7158f8, mends six faults of release 1.4's
+RTL against the interface: the blend writes all 32 vertices of a row, the
+blend and its reads start at the warp start with each band's mesh in its own
+part of the band mesh memory, the first coordinate waits for the second
+span's reads, status reads after a register reset wait for a fresh sample,
+FETCH_BEATS restarts after a stop or an abandon, and `pose_ready` falls with
+`core_rst_n`. It carries odd lane parity in the RTL. The bench (12 of 12
+runs), coverage and the mutant check pass on it (runs/final_05.rst). **Its
+layout is not yet signed off**: final_05, one `make signoff` from an empty
+build folder, has not yet reached the post-route ECO and the sign-off
+command, and its figures so far are in runs/final_05.rst. The targets table
+below gives release 1.4's figures, from the RTL before the mends.
+
+Release 1.4 is commit 5e9d529 (runs/release_1_4.rst): odd lane parity, made
+as an ECO on release 1.3's final database (variant `base-eco-parity`) and
+judged by its own configuration, `signoff/wrp_parity.toml`. One `make
 signoff THREADS=13 ECO_CORES=14` built both from an empty build folder in a
-fresh clone of 6c16fdf (247.5 minutes): release 1.3's database, whose
-final DEF and netlist came out byte for byte as before, and then the ECO on
-it. The clone was moved to 5e9d529 during global routing; the two commits
-differ in documents, `scripts/rtl_cosim.py` and the parity record, which
-only the record check of the ECO's sign-off run reads. `signoff run --release` judged both configurations
-at 5e9d529 on that build folder.
-
-**The block is signed off.** Both release runs gave SIGNOFF PASS:
-`signoff/wrp.toml` 29 checks passed and `signoff/wrp_parity.toml` 30, each
-with rtl (7 of 7 items) and the record check (17 of 17 figures equal to
-`runs/signoff.csv`). `make signoff`'s own runs gave the same verdicts. One
-project target that the sign-off command does not measure is missed: the
-`core_clk` insertion, in `signoff/pending`.
-
-The ECO inverts each lane's parity bit on its way into the launch flop of
-`lnk_dN[5]`, so every word on the link has odd parity, the idle word of a
-disabled link is 0x800, and a lane stuck at 0 fails at its first word (the
-interface, Link). On this netlist no lone inverter gives that function, so
-each lane gets a copy of a NAND2x1: 3 cells added, none removed, resized or
-moved, 10 nets rerouted, and the wiring of the other 87,736 nets unchanged.
-Ports, pins, outline, placement, clock tree and the layers from V7 up are
-unchanged (sign-off's frozen check). Every setup and hold figure of sign-off
-reads as before the ECO, and the per-lane skew report gives the same offsets
-(-29.9 to +12.2 ps).
-
-Setup and hold are met in every mode and at every corner (worst setup
-+0.8 ps at SS, worst hold +2.1 ps at SS in func and +6.4 ps at FF in shift),
-and so are the lane outputs and the clock checks. The clock tree's insertion
-is 361.5 ps against 350 ps, a project target in `signoff/pending`. `make
-views` builds release 1.3's hand-off views and `make views VIEWS_OF=parity`
-release 1.4's (doc/integration.rst).
+fresh clone of 6c16fdf (247.5 minutes). Both release runs at 5e9d529 gave
+SIGNOFF PASS: `signoff/wrp.toml` 29 checks passed and
+`signoff/wrp_parity.toml` 30, each with rtl (7 of 7 items) and the record
+check (17 of 17 figures equal to `runs/signoff.csv`), so release 1.4 is
+signed off. One project target that the sign-off command does not measure is
+missed: the `core_clk` insertion, in `signoff/pending`. Its setup and hold
+are met in every mode and at every corner (worst setup +0.8 ps at SS, worst
+hold +2.1 ps at SS in func and +6.4 ps at FF in shift), and so are the lane
+outputs and the clock checks. Its views are built at commit c7a6e5b (`make
+views` and `make views VIEWS_OF=parity`, doc/integration.rst).
 
 Each figure below names its run and the commit that made it.
 
@@ -160,6 +152,12 @@ of the surviving mutants found; the `late` run now covers it).
 The items that fail stand in `signoff/pending`, each with its figure and its
 cause. The figures are release 1.4's, and release 1.3's database gives the
 same.
+
+- The layout of the RTL frozen at e7158f8 (runs/final_05.rst) is not signed
+  off. Its first build reached the stage that the record gives; the
+  post-route ECO, the sign-off command, the views, the per-lane skew report
+  and the own scripts have not yet run on it. Until they pass, release 1.4's
+  database, from the RTL before the mends, is the signed-off one.
 
 - The clock tree's insertion (`clock_tree` in `signoff/pending`): 361.5 ps
   against 350 ps, with the skew (78.9 ps) inside 80 ps. Three different
