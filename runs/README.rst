@@ -350,6 +350,6 @@ configuration, were written by parity_03's run.
      - -1,396
      - +5.3 at SS, global-route parasitics
      - none, 868 mm
-     - 0 router violations after six passes
+     - 0 router violations
      - 78,544 cells synthesized
      - not judged: bench 12 of 12, coverage and mutants pass on its RTL; layout not signed off
