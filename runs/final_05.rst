@@ -183,8 +183,8 @@ What is open
 ------------
 
 The build was stopped with the session, after the final stage of
-variant ``base`` and before sign-off's parasitics run, the post-route ECO, the
-sign-off command, the views, the per-lane skew report and the own scripts.
+variant ``base`` had written its database and stage key, during sign-off's
+parasitics run and before the post-route ECO, the sign-off command, the views, the per-lane skew report and the own scripts.
 None of those ran on this database, so it is not signed off, and no setup or
 hold figure with sign-off's parasitics exists for it.
 
