@@ -144,6 +144,60 @@ dict for {driver pins} $far {
 }
 utl::report "ECO: $split clock nets split for slew"
 
+# A clock gate's leaf whose sinks lie in two clusters far apart: final_05's u_ofifo.stage_clk, an ICGx5 midway
+# between five registers at x = 74 um and seven at x = 226 um on 195 um of wire, read 123.5 ps at SS and
+# 101.6 ps at TT, and one leaf of u_xbar's bank gates 82.5 and 65.4 ps, where sign-off allows 60 at TT. The
+# other gates' leaves read at most 70.3 ps at SS and 52.4 ps at TT. A gate whose sinks read more than 72 ps
+# at SS has its sinks cut in two at the widest gap along their longer extent, where that gap is over 20 um,
+# and each group with a sink over 72 ps gets a BUFx8 of its own at its centre. The buffer adds about 20 ps
+# to its registers' insertion, which the skew step and the repair below see.
+set dbu [$block getDbUnitsPerMicron]
+set gate_groups {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 72.0} continue
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  if {![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+  dict set gate_groups [get_full_name $driver] $driver
+}
+set gate_split 0
+dict for {driver driver_pin} $gate_groups {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend sinks [list $pin $x $y]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut [llength $sorted]
+  set widest 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  if {$widest <= 20.0 * $dbu} {
+    set groups [list $sorted]
+  } else {
+    set groups [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+  }
+  foreach group $groups {
+    set worst [tcl::mathfunc::max {*}[lmap sink $group {get_property [lindex $sink 0] slew_max}]]
+    if {$worst <= 72.0} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
+    utl::report "ECO: [llength $group] sinks of clock gate $driver, worst [format %.1f $worst] ps at SS; BUFx8 at [format {%.1f %.1f} $x $y]"
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_SL] 0] -load_pins [lmap sink $group {lindex $sink 0}] \
+      -location [list $x $y] -buffer_name eco_gate_split_$gate_split -net_name eco_gate_split_net_$gate_split
+    incr gate_split
+  }
+}
+utl::report "ECO: $gate_split clock gate leaves split for slew"
+
 # From here on, a net that an edit creates or changes is timed with an estimate of its wire. With sign-off's
 # parasitics read and no estimate declared, the resizer times such a net with no wire at all (EST-0027: the
 # platform has no wire load model): release 1.0's repair read +0.3 ps after it, and -30.7 ps once the 480
@@ -176,30 +230,46 @@ if {![string match eco_scan_balance* [get_full_name [get_cells -of_objects $scan
   utl::report "ECO: the fabric root's scan input is balanced already"
 }
 
-# Chain heads on the register port tree. scan_clk reaches that tree first (it has a clock of its own in the
-# shift constraints), and a scan input that feeds its first flop directly missed hold there (scan_in[4] into
-# u_regs.regs[221], -7.2 ps at FF, with 207 ps of setup slack at SS in func). Each such head gets an HB2xp67.
-# Heads on the other trees keep their paths: one has only 22 ps of setup at SS in func.
-set reg_clock [get_clocks -quiet reg_clk]
-if {[llength $reg_clock] != 1} {
-  utl::error FLW 2 "ECO: the constraints define no clock reg_clk"
+# Chain heads on the register port and fabric trees. scan_clk reaches the register port tree first (it has a
+# clock of its own in the shift constraints), and a scan input that feeds its first flop directly missed hold
+# there (scan_in[4] into u_regs.regs[221], -7.2 ps at FF, with 207 ps of setup slack at SS in func). The
+# fabric tree's registers lie behind the HB4xp67 that balances the fabric root at FF, which delays them more
+# at SS: in shift they sat 45 ps after the scan inputs' reference at SS in final_05's sign-off, and
+# scan_in[11] into u_fetch.u_treq_fifo.rd_data[33] missed hold by 23.4 ps at SS, 7.9 at TT and 1.7 at FF,
+# with 189 ps of setup slack at SS in func. Each such head gets an HB2xp67, unless its scan input has less than
+# 80 ps of setup slack, which is reported and left. Heads on the core tree keep their paths: one has only
+# 22 ps of setup at SS in func.
+set head_clocks {}
+foreach name {reg_clk fab_clk} {
+  set clock [get_clocks -quiet $name]
+  if {[llength $clock] != 1} {
+    utl::error FLW 2 "ECO: the constraints define no clock $name"
+  }
+  lappend head_clocks $clock
 }
-set reg_cells {}
-foreach cell [all_registers -clock $reg_clock -cells] {
-  dict set reg_cells [get_full_name $cell] 1
+set head_cells {}
+foreach clock $head_clocks {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set head_cells [get_full_name $cell] [get_name $clock]
+  }
 }
 set heads 0
 foreach net [get_nets -quiet scan_chain_*_head] {
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] != 1 || ![dict exists $reg_cells [get_full_name [get_cells -of_objects [lindex $loads 0]]]]} continue
+  if {[llength $loads] != 1 || ![dict exists $head_cells [get_full_name [get_cells -of_objects [lindex $loads 0]]]]} continue
+  set setup [get_property [lindex $loads 0] slack_max]
+  if {$setup ne "INF" && $setup < 80.0} {
+    utl::report "ECO: chain head [get_full_name [lindex $loads 0]] left, setup slack [format %.1f $setup] ps"
+    continue
+  }
   lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
   insert_buffer -buffer_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0] -load_pins $loads \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_head_delay_$heads -net_name eco_head_delay_net_$heads
-  utl::report "ECO: HB2xp67 ahead of [get_full_name [lindex $loads 0]]"
+  utl::report "ECO: HB2xp67 ahead of [get_full_name [lindex $loads 0]] ([dict get $head_cells [get_full_name [get_cells -of_objects [lindex $loads 0]]]] tree)"
   incr heads
 }
 set_dont_use $delay_cells
-utl::report "ECO: $heads chain heads on the register port tree delayed"
+utl::report "ECO: $heads chain heads on the register port and fabric trees delayed"
 
 # Useful skew at the capture registers of the worst setup paths. The misses that the first repairs left are
 # on the tag table's paths (eco_02: reads_out_q and requested_q, -21.5 to -4.3 ps at SS), launched from the

@@ -86,8 +86,9 @@ Verilator, Icarus Verilog for the own scan and four-state scripts, and for `make
     make test        # the bench on the RTL (signoff --only lock,design,bench)
     make model       # the Murphi models of the fence
     make place       # synthesis, floorplan, power grid and placement
-    make signoff     # every stage to GDS, sign-off's parasitics, the post-route ECO (make eco), the sign-off
-                     # command on the ECO's database (variant base-eco), the hand-off views and the own scripts
+    make signoff     # every stage to GDS, two post-route ECO rounds (make eco, each timed with sign-off's
+                     # parasitics of its start), the sign-off command on the second round's database
+                     # (variant base-eco-eco), the hand-off views and the own scripts
     make views       # the hand-off views alone, from the final database and a finished sign-off run
     make ci          # the landing checks
 
@@ -188,9 +189,11 @@ same.
   `scripts/rtl_cosim.py` passes on release 1.2's final netlist, which release
   1.3's equals byte for byte, and, with the patched RTL, on release 1.4's
   (runs/parity_03.rst).
-- A second post-route ECO round stops in the resizer (signal 11 in the global
-  router) on every one of five attempts on an ECO-routed database
-  (runs/eco_03.rst), so the flow runs one round.
+- A second post-route ECO round stopped in the resizer (signal 11 in the
+  global router) on every one of five attempts on release 1.0's ECO-routed
+  database (runs/eco_03.rst). On final_05's first-round database the second
+  round ran through repair and routing (runs/final_05.rst), and `make signoff`
+  now runs two rounds; the cause of the earlier stop was not found.
 
 The five mutants that survive the bench are listed, with the argument for
 each, in tb/README.rst.
