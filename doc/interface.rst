@@ -755,8 +755,10 @@ to 16b+15, and bands follow one another across frames.
   Its first pixels then reach the FIFO without a stall, and LATENCY reads 15.
 * The mesh blend for band b+1 starts at band b's warp start. For the first band
   after enable it starts when the core sees the enable. If LEAD is more than
-  half the time from the enable to band 0's link start, band 0's warp start,
-  and band 1's blend start, come at that halfway point. The blend's pose
+  half the time from the enable to band 0's link start, band 1's blend starts
+  at that halfway point, and so does band 0's warp start if LEAD is at most
+  that whole time; if LEAD is more, band 0's warp start has passed before the
+  enable. The blend's pose
   request and mesh reads never wait for a reader. It writes the band's mesh
   only after every reader of the previous band to use the same part of the
   band mesh memory (the band four before) has finished with it. With a fabric inside the
@@ -821,7 +823,14 @@ the first rising edge of their clock after their reset is asserted, and stay
 low while it is asserted. Their resets are ``fab_rst_n`` for the AXI outputs,
 ``fab_rst_n`` and ``core_rst_n`` for ``pose_ready`` and ``reg_rst_n`` for
 ``reg_ack``. During a core reset alone the fab domain issues no new read from
-the sixth ``fab_clk`` edge after ``core_rst_n`` falls, and keeps accepting
+the seventh ``fab_clk`` edge after ``core_rst_n`` falls, counting as the first
+the first edge at or after the fall: the fall reaches the tile request FIFO's
+alive bit within three ``core_clk`` periods (the reset fan-out's two registers
+and the alive bit), under 3 ns with the cells' delays, so before the fourth
+``fab_clk`` edge;
+the bit's two-stage ``fab_clk`` synchronizer drops the fab side's view of the
+core after the fifth, and a request already in the FIFO's output register can
+still be issued at the sixth. The fab domain keeps accepting
 beats to drain the reads issued before, whose beats it drops. A request that you raise during a
 reset is served once the logic behind the port is out of reset, so a
 four-phase request or an offered pose sample is never lost, only delayed.

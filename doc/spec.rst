@@ -461,15 +461,16 @@ estimates).
      - 189 core cycles, 159 ns, 127 fab cycles
 
 The model leaves out the block's own mesh beats, so the integration
-requirement on the fabric was measured on the RTL of commit e7158f8, with a
-probe bench outside the repository, and release 1.4's RTL gave the same
-figures. With the steepest allowed mesh uniform over two bands, LEAD
-4000, back-pressure on and a fabric of fixed round trip and full bandwidth that
-returns waiting ID 0 beats first, both bands kept their deadline at a round
-trip of up to 171 fab cycles at 64 entries and 119 at 32, and a band went late
-at 172 and 120. A tile read must therefore return within 150 fab cycles (188 ns)
-at 64 entries, or 105 fab cycles (131 ns) at 32, under the block's own load,
-which leaves a margin of 12%.
+requirement on the fabric rests on a measurement of the RTL. With the steepest
+allowed mesh uniform over two bands, LEAD 4000, back-pressure on and a fabric
+of fixed round trip and full bandwidth that returns waiting ID 0 beats first,
+both bands kept their deadline at a round trip of up to 171 fab cycles at 64
+entries and 119 at 32, and a band went late at 172 and 120. The measurement
+was made with a probe bench outside the testbench, and no run of the testbench
+checks these figures; the run records name the RTL and the probe. A tile read
+must therefore return within 150 fab cycles (188 ns) at 64 entries, or 105 fab
+cycles (131 ns) at 32, under the block's own load, which leaves a margin of
+12% below the measured limit.
 
 The testbench checks the limit on the lens case at 64 entries with a fabric of
 fixed round trip and full bandwidth. The ``workload`` run uses 330 fab cycles

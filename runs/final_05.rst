@@ -130,7 +130,14 @@ The round-trip probe of the specification (Tolerated fabric round trip), a
 bench outside the repository, kept both bands of the steepest allowed mesh at
 a fabric latency of 170 fab cycles at 64 entries and 118 at 32, and a band
 went late at 171 and 119, the figures of release 1.4's RTL. Its blends wrote
-their last band mesh word 2,999 to 4,005 core cycles after they started.
+their last band mesh word 2,999 to 4,005 core cycles after they started. The
+specification gives the same limits as round trips, 171 and 119 fab cycles
+kept and 172 and 120 late: release 1.4's probe gave them in those terms, and
+the probe of e7158f8 counts its latency one cycle short of the round trip.
+That convention is inferred from both probes giving release 1.4's figures;
+the probe of e7158f8 is not kept, so it was not read again. The specification's requirement (150 and 105 fab cycles,
+12% under the limit) rests on these figures, and no run of the testbench
+checks them.
 
 The flow
 --------

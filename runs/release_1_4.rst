@@ -328,3 +328,17 @@ Not run
 ``scripts/rtl_cosim.py`` was not run on release 1.4's netlist, which equals
 parity_03's byte for byte, where it passed with the patched RTL. No
 chip-level timing or IR analysis was run on the views.
+
+The RTL freeze of releases 1.0 to 1.4
+-------------------------------------
+
+Up to release 1.4 the RTL was frozen at commit f4a66ff ("RTL: re-pipeline the
+paths that missed at placement"): ``rtl/`` and ``design.json`` as they stood
+there. Coverage at that freeze was 99.4% of lines and 98.8% of branches
+(``signoff run --only coverage``). Two changes came after it, each with its
+reason: the tag table finds its free entry a cycle ahead (d11ca4d, final_01's
+setup report), and the scheduler launches nothing in the cycle that enable
+falls (9ab9db9, a fault that a probe of the surviving mutants found; the
+``late`` run covers it). Release 1.4 itself added odd lane parity by an ECO
+on the final database (above); the RTL freeze that follows it, at e7158f8,
+carries the parity in the RTL (runs/final_05.rst).

@@ -19,18 +19,12 @@ since the ECO's three cells do not show at its scale.
 
 ## State
 
-The RTL at this commit, frozen at e7158f8, mends six faults of release 1.4's
-RTL against the interface: the blend writes all 32 vertices of a row, the
-blend and its reads start at the warp start with each band's mesh in its own
-part of the band mesh memory, the first coordinate waits for the second
-span's reads, status reads after a register reset wait for a fresh sample,
-FETCH_BEATS restarts after a stop or an abandon, and `pose_ready` falls with
-`core_rst_n`. It carries odd lane parity in the RTL. The bench (12 of 12
-runs), coverage and the mutant check pass on it (runs/final_05.rst). **Its
-layout is not yet signed off**: final_05, one `make signoff` from an empty
-build folder, has not yet reached the post-route ECO and the sign-off
-command, and its figures so far are in runs/final_05.rst. The targets table
-below gives release 1.4's figures, from the RTL before the mends.
+The RTL at this commit is frozen at e7158f8 and carries odd lane parity
+itself. Its record is runs/final_05.rst: the bench (12 of 12 runs), coverage
+and the mutant check pass on it. **Its layout is not yet signed off**:
+final_05, one `make signoff` from an empty build folder, has not yet reached
+the sign-off command, and its figures so far are in runs/final_05.rst. The
+targets table below gives release 1.4's figures, from the RTL before it.
 
 Release 1.4 is commit 5e9d529 (runs/release_1_4.rst): odd lane parity, made
 as an ECO on release 1.3's final database (variant `base-eco-parity`) and
@@ -116,27 +110,14 @@ settings to the floorplan and scan rules. Build products go under `build/`.
 ## RTL freeze
 
 The RTL is frozen at commit e7158f8, `rtl/` and `design.json` as they stand
-there, which mends six faults of release 1.4's RTL against the interface and
-carries odd lane parity in `rtl/wrp_link.sv`. After it, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit message,
-and a new bench, mutant and coverage run.
+there, with odd lane parity in `rtl/wrp_link.sv`. After it, an RTL change
+needs a reason from a report, a review or a failing test, named in its commit
+message, and a new bench, mutant and coverage run.
 
 The odd-parity ECO of release 1.4 (`eco/parity/`, `flow/eco_parity.tcl`,
 `signoff/wrp_parity.toml`) stays in the tree outside the build and the
 landing checks. It runs at commit c7a6e5b (`make parity-sources`, `make
 parity-synth`, `make eco-parity` after `make signoff`).
-
-The earlier freeze, up to release 1.4:
-
-The RTL is frozen at commit f4a66ff ("RTL: re-pipeline the paths that missed
-at placement"): `rtl/` and `design.json` as they stand there. After it, an RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit message, and a new bench, mutant and coverage run. Coverage at the
-freeze: 99.4% of lines and 98.8% of branches (`signoff run --only coverage`).
-Two changes have come since, each with its reason: the tag table finds its
-free entry a cycle ahead (d11ca4d, final_01's setup report), and the scheduler
-launches nothing in the cycle that enable falls (9ab9db9, a fault that a probe
-of the surviving mutants found; the `late` run now covers it).
 
 ## Documents
 
