@@ -345,11 +345,11 @@ configuration, were written by parity_03's run.
      - 3 cells added, 0 removed, resized or moved; 85,955 cells, 58.4% of the core
      - both release runs SIGNOFF PASS (wrp 29 pass, wrp-parity 30 pass; rtl 7 of 7 and record 17 of 17 in each); release 1.3's database byte for byte again; ECO as parity_02, frozen and goals pass; timing and link skew as release 1.3; clock tree 78.9/361.5 ps (insertion missed, pending)
    * - final_05
-     - the RTL frozen at e7158f8 (six mends, parity in the RTL), make signoff from empty, to the final stage of base; stopped before the post-route ECO and sign-off
-     - -58.3 at SS, global-route parasitics
-     - -1,396
-     - +5.3 at SS, global-route parasitics
+     - the RTL frozen at e7158f8 (six mends, parity in the RTL), make signoff from empty to the final stage of base; in a second session ECO round 1 (base-eco) and its sign-off, then ECO round 2 (base-eco-eco) to its final database; the build folder was then lost
+     - base-eco -25.8 at SS, extracted (14 endpoints); base-eco-eco +4.5 estimated
+     - -113 (base-eco)
+     - base-eco: shift -23.4 at SS on a fab_clk chain head
      - none, 868 mm
      - 0 router violations
      - 78,544 cells synthesized
-     - not judged: bench 12 of 12, coverage and mutants pass on its RTL; layout not signed off
+     - base-eco SIGNOFF FAIL (slack, clock slew 101.57 ps at TT, rtl beside other runs, record); eco.tcl gained fab_clk chain heads and clock gate splits; base-eco-eco never judged

@@ -186,18 +186,105 @@ floorplan as release 1.4: the cache banks along the north edge, the basis and
 band-mesh memories and the output FIFO along the south and east edges, the
 filters' registers under their banks and the link beside its pins.
 
+The first session's stop
+------------------------
+
+The build was stopped with its first session, after the final stage of
+variant ``base`` had written its database and stage key, during sign-off's
+parasitics run. Setup after global routing (-58.3 ps with global-route
+parasitics) was worse than release 1.4's -28.7 ps before its post-route ECO,
+and the worst paths ended at the tag table's read counter
+``u_sched.u_tags.reads_out_q``, the group that release 1.3's ECO mended with
+useful skew on 43 tag-table registers. Detailed routing took 97 minutes,
+against 37 in release 1.4's build.
+
+ECO round 1 and the sign-off of ``base-eco``
+---------------------------------------------
+
+In the next session ``make signoff THREADS=13 ECO_CORES=14``, with the one
+ECO round of the Makefile and ``flow/eco.tcl`` of ab95a8b, ran in the same
+build folder. The key of the stages to the final database was unchanged
+(71d010036ef91042cd8c60be), so they were reused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Figures
+   * - sign-off's parasitics of ``base``
+     - 4 min
+     - 
+   * - ECO repair (``flow/eco.tcl``), timed with those parasitics
+     - 15 min
+     - setup -57.0 ps (TNS -1,467 ps); -36.0 ps after 97 capture registers
+       were clocked later through a BUFx2 (25 left to the repair); -0.2 ps
+       estimated after the repair: 112 cells resized (100 of them flavor
+       swaps), 4 buffers, 9 pin swaps and 67 hold buffers; hold -5.5 ps
+       left at ``u_pose.partial[0][9]/SI`` in the flow's view; 347
+       instances changed and 669 nets to route
+   * - ECO routing
+     - 80 min
+     - the first attempt (59 min) blocked by 11 held nets with 6
+       violations, the second clean (21 min)
+   * - final stage and GDS
+     - 9 min
+     - 
+
+The sign-off command on ``base-eco`` (``-j 13``, 75 minutes beside the
+probes below) gave SIGNOFF FAIL, 25 checks passed and four failed:
+
+- slack: setup in func at SS -25.8 ps, ``u_sched.u_tags.reads_out_q[8]``
+  from ``l2_match_q[15]``, 14 endpoints, TNS -113 ps: the routed wires of
+  the changed nets took back 25 ps that the repair's estimate had not seen.
+  Hold in shift -23.4, -7.9 and -1.7 ps at SS, TT and FF, ``scan_in[11]`` to
+  ``u_fetch.u_treq_fifo.rd_data[33]/SI``, the head of a chain on the
+  ``fab_clk`` tree, which the ECO's chain-head delays then covered only on
+  the ``reg_clk`` tree.
+- clocks: clock slew 101.57 ps at TT against 60 ps on the net of the output
+  FIFO's stage clock gate, whose 12 sinks lie in two clusters 150 um apart
+  (195 um of wire). A probe of every clock gate's net read 65.4 ps at TT and
+  82.5 ps at SS on the 7 sinks of ``u_xbar.g_gate[1].u_gate.u_icg_split27``,
+  and at most 52.4 ps at TT on every other one.
+- rtl: 3 of 6 items failed (``pose_ready``, 3,017 registers, 32 macro
+  inputs) in a 75-minute run beside the second ECO round and the probes.
+  The same check alone, ``signoff run --only rtl -D variant=base-eco``,
+  passed 7 of 7 in 1,417 s, and ``scripts/rtl_cosim.py`` on ``base-eco``'s
+  ``6_final.v`` gave RTL COSIM PASS (16,703 core cycles, no mismatch,
+  651 s).
+- record: the figures differ from release 1.4's in ``runs/signoff.csv``,
+  which a new database must move.
+
+Among the figures of the passing checks: mutants 29 of 30 (16 of 20 in
+control logic), coverage 99.64% of lines and 99.36% of branches, 78,524
+synthesized cells, die 255.744 x 161.46 um, utilization 58.36%, power
+158.4 mW, static IR drop 2.60%, no DRC violation, and the command's clock
+skew figure 117.4 ps.
+
+ECO round 2
+-----------
+
+``flow/eco.tcl`` gained two steps (commit dce7143): chain heads on the
+``fab_clk`` tree get a delay cell like those on the ``reg_clk`` tree, and a
+clock gate's net with a sink over 72 ps at SS is cut at its widest gap, with
+a BUFx8 at the centre of each group that has such a sink. A second round
+(``make eco FLOW_VARIANT=base-eco``) on ``base-eco``, timed with the
+parasitics that its sign-off run had extracted, split the output FIFO
+gate's net into 5 and 7 sinks (buffers at 74.7, 56.5 and 226.5, 48.0 um) and
+``u_icg_split27``'s into one group of 9 (151.0, 107.3 um), put an HB2xp67
+ahead of ``rd_data[33]/SI``, and clocked 7 more capture registers later.
+Four (``reads_out_q[8]``, ``[6]``, ``[7]`` and ``[5]``) were left to the
+repair because their clock already came near the latest sink's, which the
+gate buffers had moved from 372.2 to 379.8 ps. After the repair setup read
++4.5 ps and hold -4.1 ps (``u_pose.partial[0][9]/SI``, the flow's view),
+with 95 nets to route; the first routing attempt was blocked by one
+violation, and the second routed 97 nets clean. The final stage had written
+``6_final.odb``, its DEF, netlist and SPEF, and was merging the GDS when the
+session ended.
+
 What is open
 ------------
 
-The build was stopped with the session, after the final stage of
-variant ``base`` had written its database and stage key, during sign-off's
-parasitics run and before the post-route ECO, the sign-off command, the views, the per-lane skew report and the own scripts.
-None of those ran on this database, so it is not signed off, and no setup or
-hold figure with sign-off's parasitics exists for it.
-
-Setup after global routing (-58.3 ps with global-route parasitics) is worse
-than release 1.4's -28.7 ps before its post-route ECO, and the worst paths end
-at the tag table's read counter ``u_sched.u_tags.reads_out_q``, the group
-that release 1.3's ECO mended with useful skew on 43 tag-table registers.
-Whether the post-route ECO closes them was not seen. Detailed routing took
-97 minutes, against 37 in release 1.4's build.
+The build folder did not survive into the next session, so the sign-off
+command never ran on ``base-eco-eco``, and this database is not signed off.
+final_06 builds it again from an empty build folder.
