@@ -353,3 +353,12 @@ configuration, were written by parity_03's run.
      - 0 router violations
      - 78,544 cells synthesized
      - base-eco SIGNOFF FAIL (slack, clock slew 101.57 ps at TT, rtl beside other runs, record); eco.tcl gained fab_clk chain heads and clock gate splits; base-eco-eco never judged
+   * - final_06
+     - final_05's database built again from empty (same key, same figures), two ECO rounds (base-eco, base-eco-eco), sign-off of base-eco-eco cut off before its verdict
+     - base-eco -30.1 at SS, extracted; base-eco-eco -2.2 at SS in sign-off (1 endpoint)
+     - -125 (base-eco); -2.2 (base-eco-eco)
+     - met in sign-off (base-eco-eco)
+     - none, 868 mm
+     - 0 router violations; DRC, LVS pass
+     - 78,544 cells synthesized
+     - base-eco-eco: slack (-2.2 ps, reads_out_q[8]) and port skew (54.5 ps against 42.1 at the output FIFO's split gate) fail; clock slew and hold pass; rtl and record not reached

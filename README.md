@@ -22,8 +22,10 @@ since the ECO's three cells do not show at its scale.
 The RTL at this commit is frozen at e7158f8 and carries odd lane parity
 itself. Its record is runs/final_05.rst: the bench (12 of 12 runs), coverage
 and the mutant check pass on it. **Its layout is not yet signed off**:
-final_05, one `make signoff` from an empty build folder, has not yet reached
-the sign-off command, and its figures so far are in runs/final_05.rst. The
+final_06 (runs/final_06.rst), one `make signoff` from an empty build folder,
+reached the sign-off command on the second ECO round's database, which had
+failed setup by 2.2 ps at one endpoint and the output FIFO's port skew
+(54.5 ps against 42.1) when its run was cut off before its verdict. The
 targets table below gives release 1.4's figures, from the RTL before it.
 
 Release 1.4 is commit 5e9d529 (runs/release_1_4.rst): odd lane parity, made
@@ -135,11 +137,15 @@ The items that fail stand in `signoff/pending`, each with its figure and its
 cause. The figures are release 1.4's, and release 1.3's database gives the
 same.
 
-- The layout of the RTL frozen at e7158f8 (runs/final_05.rst) is not signed
-  off. Its first build reached the stage that the record gives; the
-  post-route ECO, the sign-off command, the views, the per-lane skew report
-  and the own scripts have not yet run on it. Until they pass, release 1.4's
-  database, from the RTL before the mends, is the signed-off one.
+- The layout of the RTL frozen at e7158f8 (runs/final_05.rst,
+  runs/final_06.rst) is not signed off. After two ECO rounds the sign-off
+  command, cut off before its verdict, had failed setup (-2.2 ps at
+  `u_sched.u_tags.reads_out_q[8]`, one endpoint) and the port skew of the
+  output FIFO's registers (54.5 ps against 42.1 ps), which the ECO's split
+  of that clock gate's net caused; hold, clock slew, DRC and LVS passed. The
+  views, the per-lane skew report and the own scripts have not run on it.
+  Until they pass, release 1.4's database, from the RTL before the mends, is
+  the signed-off one.
 
 - The clock tree's insertion (`clock_tree` in `signoff/pending`): 361.5 ps
   against 350 ps, with the skew (78.9 ps) inside 80 ps. Three different
