@@ -161,7 +161,9 @@ view-set:
 # extracted from its final database, written as the variant ECO_VARIANT and carried to GDS. flow/eco.tcl
 # repairs and legalizes; flow/eco_route.tcl then routes only the nets that the repair rewired, holding every other
 # net's wiring as it was. A routing attempt that a held net blocks releases that net and starts again from the
-# repair's checkpoint, up to three attempts.
+# repair's checkpoint, up to three attempts. An attempt stops after 20 passes of the router: in final_06 every
+# attempt that routed clean did so within 6, and the blocked ones ground through all 64 (about an hour) with
+# the same two to twelve violations from the fifth on.
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/wrp/$(ECO_VARIANT)
 ECO_CORES ?= 14
@@ -177,7 +179,7 @@ eco:
 		RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
 	for attempt in 1 2 3; do \
 		released=$$(cat $(ECO_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l); \
-		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) \
+		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) DETAILED_ROUTE_END_ITERATION=20 \
 			RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt run && break; \
 		test $$attempt -lt 3 && test $$(cat $(ECO_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l) -gt $$released || exit 1; \
 		echo "eco: attempt $$attempt blocked by held nets, starting again from the checkpoint"; \

@@ -144,13 +144,16 @@ dict for {driver pins} $far {
 }
 utl::report "ECO: $split clock nets split for slew"
 
-# A clock gate's leaf whose sinks lie in two clusters far apart: final_05's u_ofifo.stage_clk, an ICGx5 midway
-# between five registers at x = 74 um and seven at x = 226 um on 195 um of wire, read 123.5 ps at SS and
-# 101.6 ps at TT, and one leaf of u_xbar's bank gates 82.5 and 65.4 ps, where sign-off allows 60 at TT. The
-# other gates' leaves read at most 70.3 ps at SS and 52.4 ps at TT. A gate whose sinks read more than 72 ps
-# at SS has its sinks cut in two at the widest gap along their longer extent, where that gap is over 20 um,
-# and each group with a sink over 72 ps gets a BUFx8 of its own at its centre. The buffer adds about 20 ps
-# to its registers' insertion, which the skew step and the repair below see.
+# A clock gate's leaf whose sinks lie in clusters far apart: u_ofifo.stage_clk on the routed database of RTL
+# e7158f8, an ICGx5 at (150.7, 50.2) midway between five registers at x = 74 um and seven at x = 227 um on
+# 195 um of wire, read 123.6 ps at SS (101.6 ps at TT, where sign-off allows 60), and u_xbar's bank gate
+# u_icg_split27 82.2 ps. The other gates' leaves read at most 70.3 ps at SS. A gate whose sinks read more than
+# 72 ps at SS has its sinks cut in two at the widest gap along their longer extent, where that gap is over
+# 20 um, and each group gets a gate of its own at its centre: the first keeps the gate, which moves there,
+# and every other group gets a copy of it on the same clock, enable and scan-enable nets, as
+# clock_gate_split.tcl does before the tree. The copy adds no stage to its registers' insertion. A BUFx8 behind
+# the gate, tried first, added about 20 ps, and put the output FIFO's scan-chain heads 54.5 ps after the mean
+# register clock at SS, where sign-off allows 42.1 ps (5% of the period) to registers on port paths.
 set dbu [$block getDbUnitsPerMicron]
 set gate_groups {}
 foreach pin [all_registers -clock_pins] {
@@ -161,7 +164,9 @@ foreach pin [all_registers -clock_pins] {
   dict set gate_groups [get_full_name $driver] $driver
 }
 set gate_split 0
+set gate_copies 0
 dict for {driver driver_pin} $gate_groups {
+  set gate [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
   set sinks {}
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"] {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
@@ -185,18 +190,42 @@ dict for {driver driver_pin} $gate_groups {
   } else {
     set groups [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
   }
+  set index 0
   foreach group $groups {
     set worst [tcl::mathfunc::max {*}[lmap sink $group {get_property [lindex $sink 0] slew_max}]]
-    if {$worst <= 72.0} continue
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
-    utl::report "ECO: [llength $group] sinks of clock gate $driver, worst [format %.1f $worst] ps at SS; BUFx8 at [format {%.1f %.1f} $x $y]"
-    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_SL] 0] -load_pins [lmap sink $group {lindex $sink 0}] \
-      -location [list $x $y] -buffer_name eco_gate_split_$gate_split -net_name eco_gate_split_net_$gate_split
-    incr gate_split
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      set copy $gate
+      set what "gate moved"
+    } else {
+      set suffix $index
+      while {[$block findInst "[$gate getName]_eco$suffix"] ne "NULL"} {
+        incr suffix
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_eco$suffix"]
+      set net [odb::dbNet_create $block "[$gate getName]_eco${suffix}_gclk"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [sta::sta_to_db_pin [lindex $sink 0]]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set what "copy [$copy getName]"
+      incr gate_copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    utl::report "ECO: [llength $group] sinks of clock gate $driver, worst [format %.1f $worst] ps at SS; $what to [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
+    incr index
   }
+  incr gate_split
 }
-utl::report "ECO: $gate_split clock gate leaves split for slew"
+utl::report "ECO: $gate_split clock gates over 72 ps at SS placed among their sinks, $gate_copies copies added"
 
 # From here on, a net that an edit creates or changes is timed with an estimate of its wire. With sign-off's
 # parasitics read and no estimate declared, the resizer times such a net with no wire at all (EST-0027: the
@@ -365,8 +394,9 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design_helper
-# Setup is repaired to 5 ps over zero, for what the estimate of a changed net leaves out
-set ::env(SETUP_SLACK_MARGIN) 5
+# Setup is repaired to 10 ps over zero, for what the estimate of a changed net leaves out: final_06's second
+# round read +5.5 ps with estimates and -2.2 ps once its 62 nets were routed and extracted
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -setup
 foreach inst $held_flops {
   $inst setDoNotTouch 0
@@ -408,11 +438,12 @@ proc same_layout {old new} {
   return [expr {$old eq $new || [master_layout $old] eq [master_layout $new]}]
 }
 
-# Legalize the new and resized cells around the others, which are locked where they stand
+# Legalize the new, resized and moved cells around the others, which are locked where they stand
 set status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [same_layout [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name] && [same_layout [lindex [dict get $before $name] 0] [[$inst getMaster] getName]] &&
+      [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
     dict set status $name [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
