@@ -8,7 +8,7 @@ THREADS ?= 8
 -include flow/Makefile.flow
 
 .PHONY: help ci function early floorplan-check model signoff test place-landing views view-set own-checks eco \
-	eco-second release-signoff
+	eco-second eco-third release-signoff
 
 help:
 	@echo "make ci         landing checks: function, flow to placement, early sign-off, floorplan check"
@@ -16,8 +16,8 @@ help:
 	@echo "make model      Murphi models of the fence"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make signoff    every stage to GDS, the whole sign-off, the views and the own scripts"
-	@echo "make views      hand-off views and the link report of the released database (FLOW_VARIANT-eco-eco), from its"
-	@echo "                final database and sign-off's parasitics"
+	@echo "make views      hand-off views and the link report of the released database (FLOW_VARIANT-eco-eco-eco), from"
+	@echo "                its final database and sign-off's parasitics"
 
 # Check the RTL and bench
 test:
@@ -109,7 +109,7 @@ define timing_model
 	cp $(FLOW_RESULTS)-views-$(1)/wrp_$(1).lib $(VIEWS)/wrp_$(3).lib
 endef
 
-# make views builds the views of the released database, FLOW_VARIANT-eco-eco, judged in build/signoff/wrp,
+# make views builds the views of the released database, FLOW_VARIANT-eco-eco-eco, judged in build/signoff/wrp,
 # into build/views. view-set builds the views of FLOW_VARIANT itself.
 views:
 	$(MAKE) --no-print-directory view-set FLOW_VARIANT=$(RELEASE_VARIANT)
@@ -208,19 +208,21 @@ own-checks:
 	done; \
 	exit $$status
 
-# Every stage to GDS, two rounds of post-route ECO, the sign-off command, the views with the link report, and
-# the own scripts. Each ECO round is timed with the parasitics that the sign-off command extracts from the
+# Every stage to GDS, three rounds of post-route ECO, the sign-off command, the views with the link report,
+# and the own scripts. Each ECO round is timed with the parasitics that the sign-off command extracts from the
 # database that it starts from (its parasitics check alone): the first repairs the routed database of
 # FLOW_VARIANT into FLOW_VARIANT-eco, the second repairs that one, with the wires of the first round's changes
-# routed and extracted, into FLOW_VARIANT-eco-eco. The first round's repair times the nets that it changes
-# with estimates, and in final_05 their routed wires took 25 ps of setup back (-0.3 ps estimated, -25.8 ps in
-# sign-off) over 14 endpoints; the second round sees those wires. The whole sign-off then judges
-# FLOW_VARIANT-eco-eco. The views come after sign-off because their parasitics are the ones that it extracted,
-# and the own scripts run beside them, with their log printed when they end. Every verdict is given.
+# routed and extracted, into FLOW_VARIANT-eco-eco, and the third repairs that one into FLOW_VARIANT-eco-eco-eco.
+# Each round's repair times the nets that it changes with estimates, and their routed wires take setup back:
+# in final_07 the first round read -0.5 ps estimated and -29.0 ps extracted, the second +3.2 ps and -14.1 ps;
+# each later round sees the wires of the one before. The whole sign-off then judges FLOW_VARIANT-eco-eco-eco.
+# The views come after sign-off because their parasitics are the ones that it extracted, and the own scripts
+# run beside them, with their log printed when they end. Every verdict is given.
 # The key of the stages to the final database is written first (stage reuse, above).
-RELEASE_VARIANT = $(FLOW_VARIANT)-eco-eco
+RELEASE_VARIANT = $(FLOW_VARIANT)-eco-eco-eco
 PRE_ECO_OUT = $(SIGNOFF_OUT)-pre-eco
 ECO1_OUT = $(SIGNOFF_OUT)-eco1
+ECO2_OUT = $(SIGNOFF_OUT)-eco2
 BRANCH_LOGS = build/logs
 
 signoff: final
@@ -234,9 +236,15 @@ signoff: final
 eco-second:
 	signoff run $(CONFIG) -D variant=$(ECO_VARIANT) --only parasitics -j $(THREADS) --out $(ECO1_OUT)
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=$(ECO1_OUT)
+	$(MAKE) --no-print-directory eco-third
+
+# The third ECO round on its own, from FLOW_VARIANT-eco-eco's final database
+eco-third:
+	signoff run $(CONFIG) -D variant=$(ECO_VARIANT)-eco --only parasitics -j $(THREADS) --out $(ECO2_OUT)
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(ECO_VARIANT)-eco SIGNOFF_OUT=$(ECO2_OUT)
 	$(MAKE) --no-print-directory release-signoff
 
-# The sign-off command on FLOW_VARIANT-eco-eco, then its views and own scripts
+# The sign-off command on the released database, then its views and own scripts
 release-signoff:
 	status=0; \
 	signoff run $(CONFIG) -D variant=$(RELEASE_VARIANT) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \

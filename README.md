@@ -82,9 +82,9 @@ Verilator, Icarus Verilog for the own scan and four-state scripts, and for `make
     make test        # the bench on the RTL (signoff --only lock,design,bench)
     make model       # the Murphi models of the fence
     make place       # synthesis, floorplan, power grid and placement
-    make signoff     # every stage to GDS, two post-route ECO rounds (make eco, each timed with sign-off's
-                     # parasitics of its start), the sign-off command on the second round's database
-                     # (variant base-eco-eco), the hand-off views and the own scripts
+    make signoff     # every stage to GDS, three post-route ECO rounds (make eco, each timed with sign-off's
+                     # parasitics of its start), the sign-off command on the third round's database
+                     # (variant base-eco-eco-eco), the hand-off views and the own scripts
     make views       # the hand-off views alone, from the final database and a finished sign-off run
     make ci          # the landing checks
 
