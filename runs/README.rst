@@ -362,3 +362,12 @@ configuration, were written by parity_03's run.
      - 0 router violations; DRC, LVS pass
      - 78,544 cells synthesized
      - base-eco-eco: slack (-2.2 ps, reads_out_q[8]) and port skew (54.5 ps against 42.1 at the output FIFO's split gate) fail; clock slew and hold pass; rtl and record not reached
+   * - final_07
+     - final_06's routed database, three ECO rounds with the clock gates placed among their registers (base-eco, base-eco-eco, base-eco-eco-eco), sign-off of the second and third round's databases
+     - base-eco -29.0 at SS, extracted; base-eco-eco -14.1 and base-eco-eco-eco -15.7 at SS in sign-off
+     - -120.7 (base-eco); -35.7 (base-eco-eco); -30.1 (base-eco-eco-eco)
+     - met in sign-off (base-eco-eco, base-eco-eco-eco)
+     - none, 868 mm
+     - 0 router violations; DRC, LVS pass
+     - 78,544 cells synthesized
+     - port skew and clock slew pass with the gates at their registers; setup fails (-15.7 ps, reads_out_q[8], 6 endpoints) after the third round's pin swaps were routed

@@ -21,12 +21,13 @@ since the ECO's three cells do not show at its scale.
 
 The RTL at this commit is frozen at e7158f8 and carries odd lane parity
 itself. Its record is runs/final_05.rst: the bench (12 of 12 runs), coverage
-and the mutant check pass on it. **Its layout is not yet signed off**:
-final_06 (runs/final_06.rst), one `make signoff` from an empty build folder,
-reached the sign-off command on the second ECO round's database, which had
-failed setup by 2.2 ps at one endpoint and the output FIFO's port skew
-(54.5 ps against 42.1) when its run was cut off before its verdict. The
-targets table below gives release 1.4's figures, from the RTL before it.
+and the mutant check pass on it. **Its layout is not yet signed off.** The
+latest database, final_07 (runs/final_07.rst), is final_06's routed database
+after three post-route ECO rounds (variant `base-eco-eco-eco`). The sign-off
+command fails it on setup alone, by 15.7 ps at SS in `func` on six endpoints
+of the tag table (`u_sched.u_tags.reads_out_q[8]` the worst); port skew,
+clock slew, hold, DRC and LVS pass. The targets table below gives release
+1.4's figures, from the RTL before the mends.
 
 Release 1.4 is commit 5e9d529 (runs/release_1_4.rst): odd lane parity, made
 as an ECO on release 1.3's final database (variant `base-eco-parity`) and
@@ -137,22 +138,26 @@ The items that fail stand in `signoff/pending`, each with its figure and its
 cause. The figures are release 1.4's, and release 1.3's database gives the
 same.
 
-- The layout of the RTL frozen at e7158f8 (runs/final_05.rst,
-  runs/final_06.rst) is not signed off. After two ECO rounds the sign-off
-  command, cut off before its verdict, had failed setup (-2.2 ps at
-  `u_sched.u_tags.reads_out_q[8]`, one endpoint) and the port skew of the
-  output FIFO's registers (54.5 ps against 42.1 ps), which the ECO's split
-  of that clock gate's net caused; hold, clock slew, DRC and LVS passed. The
-  views, the per-lane skew report and the own scripts have not run on it.
-  Until they pass, release 1.4's database, from the RTL before the mends, is
-  the signed-off one.
+- The layout of the RTL frozen at e7158f8 is not signed off. On final_07's
+  database (runs/final_07.rst) the sign-off command fails setup by 15.7 ps
+  at SS in `func` (six endpoints from `u_sched.u_tags.l2_match_q[15]`). Each
+  of the three ECO rounds read its setup met or nearly met with estimates
+  for the nets that it changed, and lost 17 to 29 ps once those nets were
+  routed and extracted. In the third round the gain at the worst endpoint
+  came from one resize and six pin swaps on the two branches of that cone,
+  and each swap rewires two nets. The
+  next attempt is an ECO round whose repair does not swap pins, so that it
+  rewires fewer nets. Until the layout passes, release 1.4's database, from
+  the RTL before the mends, is the signed-off one. The views and the own
+  scripts of final_07 are in its record.
 
 - The clock tree's insertion (`clock_tree` in `signoff/pending`): 361.5 ps
   against 350 ps, with the skew (78.9 ps) inside 80 ps. Three different
   attempts (the builder's settings, cts_07; buffer and gate changes, cts_08;
   the trim, cts_09 and final_04) have not met it, and the row keeps the best
   figure. The latest registers are the tag table's, behind their clock gates
-  near the middle of the die.
+  near the middle of the die. On final_07's database `scripts/clock_tree.py`
+  reads 372.9 ps of insertion and 74.8 ps of skew.
 - The check of the final netlist against the RTL (`rtl`) passed in every run
   of releases 1.3 and 1.4 (six runs; in release 1.4's it took 27 to 37
   minutes), but it has given two verdicts on the same files before: it
