@@ -8,52 +8,38 @@ forwarded DDR lanes. The behavior at every port and register is in the
 Helsingor-WRP interface, and the derivation of the sizes and margins is in
 the Helsingor-WRP specification.
 
-Every figure on this page comes from release 1.3 (commit d0059ff, variant
-``base-eco``, runs/release_1_3.rst), unless it names another run. Its database
-was built by one ``make signoff`` from an empty build folder in a fresh clone
-of commit 280af5b, whose flow files are those of d0059ff, and no stage was
-reused. The build made the routed database of variant ``base``, the
-post-route ECO that repaired it into variant ``base-eco``, the sign-off run on
-``base-eco``, and the views and reports that ``make views`` and the own
-scripts wrote from both. The release run gave SIGNOFF PASS, so the block is
-signed off. One project target that the sign-off command does not measure,
-the ``core_clk`` insertion, is still missed (see `Open items`_).
+Every figure on this page comes from final_07 (variant
+``base-eco-eco-eco``, runs/final_07.rst), unless it names another run. Its
+routed database is variant ``base`` of final_06, which was built from an
+empty build folder at commit dce7143. Three post-route ECO rounds, each made
+by ``make eco`` and timed with the parasitics that sign-off extracted from
+the database that the round starts from, repaired it into
+``base-eco-eco-eco`` with the ECO script of commit 445fea4. Sign-off and the
+views ran at commit be62153, whose ECO script is the same. The RTL is frozen
+at e7158f8, which mends six faults of release 1.4's RTL against the
+interface and carries odd lane parity itself (the README, RTL freeze).
 
-Release 1.4 (commit 5e9d529, variant ``base-eco-parity``,
-runs/release_1_4.rst) is release 1.3's database with odd lane parity made as
-an ECO (see `Odd lane parity`_). One ``make signoff`` from an empty build
-folder rebuilt release 1.3's database, byte for byte in DEF and netlist, made
-the ECO on it and judged both. Its views are built at commit c7a6e5b with
-``make views VIEWS_OF=parity``. The figures on this page hold for both
-releases.
+The ECO gives each lane clock's output buffer the RVT flavor, which centres
+the lane data on its clock. It places every clock gate whose registers see
+more than 72 ps of slew at SS among those registers, with a copy of the gate
+for a second cluster, and delays the chain heads on the register-port and
+fabric trees. It then clocks the capture registers of the worst setup paths
+later through a BUFx2 (useful skew) and repairs setup and hold.
 
-The RTL at this commit mends six faults of release 1.4's RTL against the
-interface and carries odd lane parity itself (the README, RTL freeze). Its
-database has not yet been carried through the post-route ECO and the
-sign-off command, so no figure on this page comes from it, and views built
-from it are not released (see `Open items`_). The port rules and fabric
-requirements on this page are those of the repaired RTL.
-
-Release 1.3 has the RTL and flow of release 1.2 (commit 25156d7,
-runs/release_1_2.rst) and rebuilds its database. It differs in the ``shift``
-constraints, which time the lane pins from the link leaf's own clock, in the
-notes at the head of the hand-off SDCs, and in the power, which is now also
-given at SS, TT and FF. The post-route ECO splits the clock net that missed
-the slew limit, balances the scan clock at the fabric root, delays one scan
-chain head, gives each lane clock's output buffer the RVT flavor, which
-centres the lane data on its clock, and clocks 44 capture registers later
-through a BUFx2 (useful skew), 43 of them in the tag table. Setup, hold in
-both modes, the lane outputs and clock slew meet in release 1.3, and the
-``core_clk`` insertion remains.
+The sign-off run on final_07 gave SIGNOFF FAIL, so this database is not
+signed off, and release 1.4 (commit 5e9d529, runs/release_1_4.rst), from the
+RTL before the mends, remains the signed-off database. Its slack check failed on setup at SS in ``func`` and no other
+check failed (see `Open items`_). One project target that the sign-off
+command does not measure, the ``core_clk`` insertion, is also missed.
 
 Views
 -----
 
 ``make views`` writes the views of the released database (variant
-``base-eco``) into ``build/views``. It expects the final database and the
-parasitics that the sign-off command extracted from it (``build/signoff/wrp``),
-and stops if either is missing. ``make signoff`` runs it after its sign-off
-run. Views are build products and are not committed.
+``base-eco-eco-eco``) into ``build/views``. It expects the final database and
+the parasitics that the sign-off command extracted from it
+(``build/signoff/wrp``), and stops if either is missing. ``make signoff`` runs
+it after its sign-off run. Views are build products and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +111,9 @@ LEF pins against their edges and layers, the obstructions on M1 to M7 and the
 supply pins on M9, the voltage of each model, that each lane clock is timed
 from ``core_clk``, that a clock-to-output arc is slowest at SS and fastest at
 FF, and that each SDC reads without a warning in a fresh OpenSTA session that
-has only the SS cell libraries, ``wrp.v`` and the SDC. For release 1.3 the
+has only the SS cell libraries, ``wrp.v`` and the SDC. For final_07 the
 check passed, and the arc from ``core_clk`` to ``lnk_d0[0]`` at 5.76 fF read
-366.4 ps at SS, 256.3 ps at TT and 193.1 ps at FF (rising output). On the
+366.7 ps at SS, 256.5 ps at TT and 193.2 ps at FF (rising output). On the
 views of final_01, given a LEF with VDD moved to M8, a TT model copied from
 SS and a ``func`` SDC with one reference register misspelled, the check
 failed on each of the three.
@@ -203,16 +189,16 @@ The clock trees inside the block are built and propagated. The chip's tree
 must deliver each clock to the block's pin early enough that the block's
 registers are clocked together with the chip registers that they talk to,
 that is, balanced to the insertion below. These are the figures that the
-timing models of release 1.3 carry (the early and late clock tree path of a
-rising edge), from the clock pin without a driving cell. The early end of
-``core_clk`` is the link's own leaf, which leads the mean register arrival by
-62.7 ps on purpose (see `Link`_). The specification bounds that lead at 40 to
-300 ps. The block's ``core_clk`` and ``reg_clk`` registers that talk to the
-chip sit within 15 ps of the mean arrival of their clock's registers at SS,
-and its ``fab_clk`` registers within 37 ps. The latest ``fab_clk`` one,
-``u_fetch.cache_wdata[202]``, sits behind the buffer that the post-route ECO
-added to meet the clock slew limit. The port budgets count from the mean (see
-`Port budgets`_).
+timing models of final_07 carry as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of a rising edge, from the clock pin without a
+driving cell. The early end of ``core_clk`` is the link's own leaf, which
+leads the mean register arrival by 72.1 ps on purpose (see `Link`_). The
+specification bounds that lead at 40 to 300 ps. At SS the block's registers
+that talk to the chip sit within 26.0 ps of the mean arrival of their clock's
+registers on ``core_clk`` (the latest is the output FIFO's
+``u_ofifo.pack_pixel[9]``), within 28.5 ps on ``fab_clk`` and within 1.8 ps
+on ``reg_clk``. Sign-off holds them to 5% of the clock period. The port
+budgets count from the mean (see `Port budgets`_).
 
 .. list-table::
    :header-rows: 1
@@ -222,22 +208,22 @@ added to meet the clock slew limit. The port budgets count from the mean (see
      - TT, ps
      - FF, ps
    * - ``core_clk``
-     - 233.7 to 341.3
-     - 166.0 to 275.5
-     - 127.0 to 241.4
+     - 234.2 to 352.2
+     - 166.4 to 286.1
+     - 127.3 to 251.4
    * - ``fab_clk``
-     - 214.4 to 277.9
-     - 167.4 to 221.0
-     - 141.8 to 190.1
+     - 213.4 to 287.4
+     - 167.1 to 224.6
+     - 141.8 to 191.8
    * - ``reg_clk``
-     - 114.5 to 128.3
-     - 88.6 to 99.7
-     - 74.5 to 84.3
+     - 111.9 to 123.0
+     - 86.5 to 95.2
+     - 72.6 to 80.2
 
 The specification's targets are 350 ps of insertion and 80 ps of skew on
 ``core_clk`` at SS. Measured from the port through its BUFx4 and with the
-5% derates, release 1.3 meets the skew (78.9 ps) and misses the insertion
-(361.5 ps, see `Open items`_).
+5% derates, final_07 meets the skew (74.8 ps) and misses the insertion
+(372.9 ps, see `Open items`_).
 
 Setup uncertainty is 25 ps on ``core_clk`` and the lane clocks, and 3% of the
 period on the others. Hold uncertainty is 8 ps. Every crossing between
@@ -313,9 +299,9 @@ flops and the 3 lane dividers, and serves the lane pins. At the chip level you
 only see ``scan_clk``.
 
 The mean register arrivals that the budgets count from, with the BUFx4 in
-front of the clock port, are written at the head of each SDC. For release 1.3
-they are ``core_clk`` 302.8 ps at SS and 208.4 ps at FF, ``fab_clk`` 240.0 ps
-and 156.5 ps, and ``reg_clk`` 124.2 ps and 80.3 ps in ``func``. In ``shift``
+front of the clock port, are written at the head of each SDC. For final_07
+they are ``core_clk`` 312.2 ps at SS and 216.7 ps at FF, ``fab_clk`` 247.5 ps
+and 161.9 ps, and ``reg_clk`` 120.8 ps and 77.8 ps in ``func``. In ``shift``
 they are these.
 
 .. list-table::
@@ -328,20 +314,20 @@ they are these.
      - TT, ps
      - FF, ps
    * - ``scan_clk``
-     - ``u_sched.u_band.emit_low_zero_q$_SDFFE_PN1P_/CLK``
-     - 551.2
-     - 423.1
-     - 352.0
+     - ``u_sched.u_tags.cover_band[0]$_SDFFE_PP0P_/CLK``
+     - 568.8
+     - 436.5
+     - 363.7
    * - ``scan_link_clk``
-     - ``u_link.lnk_d2[4]$_SDFF_PN0_/CLK``
-     - 491.0
-     - 355.6
-     - 278.1
+     - ``u_link.lnk_d0[0]$_SDFF_PN0_/CLK``
+     - 499.9
+     - 360.9
+     - 282.2
    * - ``scan_reg_clk``
-     - ``u_regs.regs[186]$_SDFFE_PN0P_/CLK``
-     - 169.1
+     - ``u_regs.status_at_reg[54]$_SDFFE_PP0P_/CLK``
+     - 171.2
      - 125.8
-     - 102.1
+     - 101.1
 
 Fabric requirements
 -------------------
@@ -373,7 +359,7 @@ mesh beats, about 770 fab cycles, at each warp start, and LEAD must then cover
 the band's first fetch including that wait. The lens case keeps its deadline
 up to 376 fab cycles (471 ns) and its warp within 36,000 core cycles up to 158
 fab cycles (198 ns), which are the reference model's figures. The testbench's
-``workload`` run in the sign-off of release 1.3 measured 35,174 core cycles a
+``workload`` run in the sign-off of final_07 measured 35,137 core cycles a
 band at a 125 ns round trip. The fabric requirement for a chip is therefore
 188 ns, and the throughput limit of the meshes that the chip uses.
 
@@ -398,7 +384,7 @@ The block places every data edge within ±40 ps of its lane clock's edge at
 the pins, at SS and FF. ``scripts/link_skew.py`` measures every data wire
 against its lane clock, for each pairing of data and clock edges, with the
 extracted parasitics that sign-off read, and ends with a PASS or FAIL line.
-For release 1.3 it gave PASS:
+For final_07 it gave PASS:
 
 .. list-table::
    :header-rows: 1
@@ -409,32 +395,32 @@ For release 1.3 it gave PASS:
      - Lane clock insertion, SS
      - Lane clock insertion, FF
    * - 0
-     - −29.9 to +11.2 ps
-     - −12.8 to +7.1 ps
-     - 339.6 to 396.3 ps
-     - 179.5 to 207.3 ps
+     - −30.0 to +11.9 ps
+     - −12.9 to +7.2 ps
+     - 339.8 to 396.5 ps
+     - 179.6 to 207.3 ps
    * - 1
-     - −28.9 to +11.7 ps
-     - −11.9 to +7.5 ps
-     - 338.4 to 394.8 ps
-     - 178.3 to 205.8 ps
+     - −28.6 to +12.9 ps
+     - −11.8 to +7.8 ps
+     - 338.5 to 394.9 ps
+     - 178.4 to 205.8 ps
    * - 2
-     - −29.1 to +12.2 ps
-     - −12.4 to +7.4 ps
-     - 338.9 to 395.5 ps
-     - 179.1 to 206.9 ps
+     - −30.0 to +11.6 ps
+     - −12.9 to +7.2 ps
+     - 339.8 to 396.4 ps
+     - 179.5 to 207.2 ps
 
-The lane clocks lie within 1.6 ps of each other at SS and 1.5 ps at FF. The
+The lane clocks lie within 1.7 ps of each other at SS and 1.5 ps at FF. The
 offsets include the 5% derates and leave out the clock uncertainty. With the
 25 ps setup and 8 ps hold uncertainty that the constraints add on top, data
-minus clock must lie between −32 ps and +15 ps. At SS release 1.3 keeps
-2.1 ps to the first (−29.9 ps) and 2.8 ps to the second (+12.2 ps), which are
+minus clock must lie between −32 ps and +15 ps. At SS final_07 keeps
+2.0 ps to the first (−30.0 ps) and 2.1 ps to the second (+12.9 ps), which are
 the hold and setup slacks that sign-off reports at the lane outputs. The RVT
 output buffers of the lane clocks, which the post-route ECO sets, centre the
 data in this range. The insertion counts from the ``core_clk`` edge at its
 port, through the BUFx4 that the constraints place in front of the port, and
 runs from early to late with the derates. The specification's target for it
-is 420 ps at SS, which release 1.3 meets. Any difference in length between a
+is 420 ps at SS, which final_07 meets. Any difference in length between a
 lane's data and clock routes in the chip comes out of the PHY's margin.
 
 Given final_01's SPEF with 50 fF added to the pin node of ``lnk_d0[0]``,
@@ -471,6 +457,15 @@ ends, a disabled link's 0x800 included. A word that an asserted core reset
 cuts short can carry a wrong parity, and while the core domain is in reset
 the data wires stay at 0 and the lane clocks low. The interface's section
 "Link" gives the format.
+
+Odd parity is part of the RTL from the freeze at e7158f8, so ``make signoff``
+builds it with the rest of the logic. Release 1.4 (commit 5e9d529, variant
+``base-eco-parity``, runs/release_1_4.rst) made it as an ECO on release 1.3's
+final database, and up to release 1.3 the parity was even. That ECO's patch,
+script and sign-off configuration (``eco/parity/``, ``flow/eco_parity.tcl``,
+``signoff/wrp_parity.toml``) stay in the tree outside the build and the
+landing checks. They run at commit c7a6e5b, where ``make views
+VIEWS_OF=parity`` also built release 1.4's views.
 
 Resets
 ------
@@ -521,8 +516,9 @@ are asserted. Shift is timed at 100 MHz by the ``shift`` SDC.
 
 The chains are stitched by the flow after global placement and ordered by
 clock arrival once the tree is built, so their order is that of the final
-netlist. ``scripts/scan_flush.py`` traced them in ``wrp.v`` of release 1.3
-and shifted a pattern through all 16 (16 of 16 pass, 14,384 scan flops).
+netlist. ``scripts/scan_flush.py`` traced them in the final netlist of
+final_07 (``wrp.v``) and shifted a pattern through all 16 (16 of 16 pass,
+14,408 scan flops).
 
 .. list-table::
    :header-rows: 1
@@ -537,33 +533,33 @@ and shifted a pattern through all 16 (16 of 16 pass, 14,384 scan flops).
      - true
    * - 4
      - ``reg_clk``
-     - 368
-     - true
+     - 371
+     - inverted
    * - 10
      - ``core_clk``
-     - 912
-     - true
+     - 909
+     - inverted
    * - 1 to 3, 5 to 9, 12 to 15
      - ``core_clk``
-     - 918
+     - 920
      - true
 
-Every chain passes its data through uninverted from ``scan_in`` to
-``scan_out`` (an even count of inverting scan flops). A load takes 1,044
-shift cycles (10.44 us at 100 MHz).
+Chains 4 and 10 hold an odd count of inverting scan flops, so they invert
+their data from ``scan_in`` to ``scan_out``. Every other chain passes its
+data through uninverted. A load takes 1,044 shift cycles (10.44 us at
+100 MHz).
 
 In ``shift`` the lane pins carry chain data. Each ``lnk_dN`` pin shows the
 scan output of its launch flop and each ``lnk_clkN`` pin that of its lane
 divider, because the dividers shift chain data too, so no lane clock runs.
 Nothing outside the block may capture the lane pins in ``shift``. The
 ``shift`` SDC times them from ``scan_link_clk``, the clock of the link leaf
-that launches them (see `Port budgets`_), and sign-off meets their output
-hold at every corner. In a one-corner OpenSTA session with sign-off's
-parasitics on the database of release 1.2, their output hold read +45.2 ps at
-FF and +96.3 ps at SS, against −23.8 ps at FF with the core tree's mean as
-the reference. The chain hops between the leaf and the core tree are timed
-as before and read the same (+21.5 ps out of the leaf and +29.8 ps between its flops,
-at FF).
+that launches them (see `Port budgets`_). In final_07 sign-off meets their
+output hold by 45.2 ps at FF and 96.2 ps at SS. With the core tree's mean as
+the reference they read −23.8 ps at FF, in a one-corner OpenSTA session with
+sign-off's parasitics on the database of release 1.2. In that session the
+chain hops between the leaf and the core tree read the same with either
+reference (+21.5 ps out of the leaf and +29.8 ps between its flops, at FF).
 
 Power
 -----
@@ -584,22 +580,22 @@ with every pin annotated.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, release 1.3, sign-off, TT
+   * - Figure, final_07, sign-off, TT
      - Value
    * - total power
      - 158.4 mW
    * - of which macros
      - 128.6 mW (estimate)
    * - of which the clock network
-     - 13.5 mW
+     - 13.6 mW
    * - leakage
      - 2.8 mW
    * - static IR drop, VDD
      - 2.60% (18.2 mV), at the cache bank
        ``u_xbar.g_bank[9].u_bank.u_macro`` (217.7, 126.5 um)
    * - static IR drop, VSS
-     - 2.52% (17.7 mV), at the output FIFO bank
-       ``u_ofifo.g_bank[0].u_bank.u_macro`` (249.4, 18.7 um)
+     - 2.52% (17.6 mV), at the cache bank
+       ``u_xbar.g_bank[1].u_bank.u_macro`` (29.7, 126.1 um)
 
 Sign-off's total is not the block's power, because it counts the macros
 twice. Of their 128.6 mW, 98.8 mW is the power of the SRAMs' abstract Liberty
@@ -607,12 +603,12 @@ views, which are typical-only (96.2 mW internal and 2.6 mW leakage), and
 29.8 mW is what the specification sets for the 20 macros, which sign-off adds
 on top. The specification gives 1.2 mW for each 128 × 64 macro, 2.0 mW for
 each 256 × 64 and 2.5 mW for each 64 × 256 at full rate. For the chip's power
-budget, take about 59.6 mW at TT on this workload, which is sign-off's total
+budget, take about 59.7 mW at TT on this workload, which is sign-off's total
 less the power of the Liberty views.
 
 The IR drop was computed at 158.4 mW, so it is a conservative estimate. The
 grid is sized for 166 mW (the specification, Power grid), which keeps the drop
-of release 1.3 inside 3% on both rails.
+of final_07 inside 3% on both rails.
 
 ``scripts/power_corners.tcl``, which ``make own-checks`` runs, gives the
 block's power at SS, TT and FF. It uses the same activity and sign-off's
@@ -622,34 +618,34 @@ of their Liberty views.
 .. list-table::
    :header-rows: 1
 
-   * - Release 1.3, mW
+   * - final_07, mW
      - SS
      - TT
      - FF
    * - logic, internal
-     - 17.410
-     - 20.090
-     - 27.308
+     - 17.403
+     - 20.098
+     - 27.288
    * - logic, switching
-     - 7.355
-     - 9.417
-     - 12.035
+     - 7.418
+     - 9.496
+     - 12.131
    * - logic, leakage
-     - 1.766
-     - 0.248
-     - 0.153
+     - 1.748
+     - 0.245
+     - 0.151
    * - of which the clock network
-     - 12.191
-     - 13.539
-     - 18.581
+     - 12.277
+     - 13.650
+     - 18.692
    * - macros, the specification's figures
      - 29.800
      - 29.800
      - 29.800
    * - block
-     - 56.331
-     - 59.555
-     - 69.296
+     - 56.369
+     - 59.638
+     - 69.370
 
 The clock network is a share of the three logic rows and is not added again.
 The three SPEF files are one extraction, so the corners differ only through
@@ -660,79 +656,87 @@ corner.
 Open items
 ----------
 
-``make signoff``'s own sign-off run on the database of release 1.3 gave
-SIGNOFF FAIL: 28 checks passed, and the record check failed only because the
-build's clone still held release 1.2's hold figure. The release run at d0059ff,
-which holds the new record, gave SIGNOFF PASS: 29 checks passed, the record
-check found all 17 figures equal, and the rtl check passed (7 of 7 items)
-(runs/release_1_3.rst). One item stands in ``signoff/pending``.
+The slack check of final_07's sign-off run failed on setup at SS in
+``func``. Six of 31,454 endpoints miss, by 30.1 ps in all, and every one of
+them is launched from the tag table's ``u_sched.u_tags.l2_match_q[15]``.
 
-For release 1.4, ``make signoff``'s runs and the release runs at 5e9d529 gave
-SIGNOFF PASS on both configurations: ``signoff/wrp.toml`` on release 1.3's
-rebuilt database (29 checks) and ``signoff/wrp_parity.toml`` on the ECO's
-(30 checks, with frozen and the ECO's goals), each with rtl 7 of 7 and the
-record 17 of 17 (runs/release_1_4.rst). The same item stands in
-``signoff/pending`` for both.
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint in ``u_sched.u_tags``
+     - Setup slack at SS, ps
+   * - ``reads_out_q[8]``
+     - −15.7
+   * - ``reads_out_q[6]``
+     - −6.2
+   * - ``requested_q[67]``
+     - −3.5
+   * - ``requested_q[49]``
+     - −2.6
+   * - ``requested_q[1]``
+     - −1.5
+   * - ``reads_out_q[7]``
+     - −0.6
+
+Of the other checks, 27 passed and six had nothing to judge. The passed ones
+include the clock checks (clock slew 52.9 ps at TT against 60 ps), routing,
+DRC, LVS, IR drop, the bench on the RTL and the netlists, equivalence, rtl
+(7 of 7 items), mutants and coverage.
+Release 1.4 (commit 5e9d529, runs/release_1_4.rst), built from the RTL before
+the mends, gave SIGNOFF PASS on both of its configurations.
+
+One project target that the sign-off command does not measure stands in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Figure in release 1.3
+     - Figure in final_07
    * - clock tree
-     - ``core_clk`` insertion 361.5 ps against 350 ps, with the skew (78.9 ps)
+     - ``core_clk`` insertion 372.9 ps against 350 ps, with the skew (74.8 ps)
        inside 80 ps (``scripts/clock_tree.py`` at SS on the flow's extraction,
-       with the port's BUFx4). Lane clocks 394.8 to 396.3 ps meet 420 ps
+       with the port's BUFx4). Lane clocks 394.9 to 396.5 ps meet 420 ps
 
-The sign-off command's rtl check has given both verdicts on the same files in
-earlier releases (it failed in the release runs of releases 1.0 and 1.2). It
-passed in both runs of release 1.3. The equiv check proves the final netlist
-equal to the synthesized netlist in every run, and ``scripts/rtl_cosim.py``,
-which runs the RTL and the final netlist in lockstep, passed on release 1.2's
-final netlist, which release 1.3's equals byte for byte (16,703 core cycles,
-no mismatch).
+Setup is met in ``shift`` at every corner and in ``func`` at TT and FF. Hold
+is met in both modes at every corner. The lane outputs keep +2.1 ps of setup
+(``lnk_d1[4]``) and +2.0 ps of hold (``lnk_d0[1]``) at SS. The worst hold
+elsewhere is +4.5 ps at FF in both modes, at the address input of the basis
+SRAM ``u_blend.g_basis[3].u_basis.u_macro``, which is an estimate because
+the SRAM has a typical view only. In ``shift`` the worst output hold is
++5.2 ps at FF (``axi_araddr[32]``). The own scan, four-state, utilization
+(58.4%) and SLVT share (12.4%) scripts pass on final_07.
 
-Setup is met in every mode and at every corner, worst +0.8 ps at SS in
-``func`` (the tag table's ``l2_match_q[18]`` into ``reads_out_q[6]``), and the
-lane outputs meet it by 2.8 ps at SS. Hold is met in both modes at every
-corner. In ``shift`` the worst hold is +6.4 ps at FF and the worst output hold
-+14.7 ps at FF (``axi_rready``). Clock slew is met (47.1 ps at TT against
-60 ps). Routing, DRC, LVS, IR drop, data slew and capacitance, the gate-level
-bench, the equivalence check, mutants and coverage pass in release 1.3, and so
-do the own scan, four-state, utilization (58.4%) and SLVT share (12.5%)
-scripts.
+The equiv check proves the final netlist equal to the synthesized netlist.
+``scripts/rtl_cosim.py``, which runs the RTL and the final netlist in
+lockstep, was not run on final_07. It last passed on release 1.2's final
+netlist (16,703 core cycles, no mismatch).
 
 What was run
 ------------
 
-The views and reports on this page were written by one ``make signoff
-THREADS=13 ECO_CORES=14`` from an empty build folder in a fresh clone of
-commit 280af5b, so no stage was reused. It ran synthesis and every stage to
-the routed database of ``base``, sign-off's parasitics check on ``base``, the
-post-route ECO into ``base-eco``, the whole sign-off command on ``base-eco``,
-``make views FLOW_VARIANT=base-eco`` with its default two threads a model, and
-the own scripts. The views now take the notes at the head of each SDC from one
-OpenROAD session a corner, and the own scripts now include the power at SS, TT
-and FF (``scripts/power_corners.tcl``). The clock tree script failed on the
-insertion, and the views, their check, the link report and the power script
-passed. The scan chain table comes from ``scripts/scan_flush.py`` on the same
-netlist, and the clock tree, power, IR and open items from the sign-off report
-and the own scripts of that run.
+The figures of final_07 do not come from one ``make signoff``. The run
+reused final_06's stages to the routed database of ``base``, which were built
+from an empty build folder at commit dce7143, because no file that the stage
+key reads has changed since. The three ECO rounds ran as ``make eco`` with
+``ECO_CORES=14``. The first was timed with the parasitics that sign-off had
+extracted from ``base`` in final_06, the second with those of a
+parasitics-only sign-off run on ``base-eco``, and the third with those of a
+sign-off run on ``base-eco-eco`` that was stopped once the third round had
+its database. ``signoff run signoff/wrp.toml --record -j 13 -D
+variant=base-eco-eco-eco`` then judged the final database at commit
+be62153. Once its parasitics check had passed, ``make views`` and ``make
+own-checks FLOW_VARIANT=base-eco-eco-eco`` ran beside it.
 
-The lane pins' own output hold in ``shift`` and the chain hops into and out
-of the link leaf come from one-corner OpenSTA sessions on the database of
-release 1.2, and the one-session reading of ``scan_link_clk`` from the same
-database. They were not repeated on the database of release 1.3, whose final
-DEF and netlist equal release 1.2's byte for byte. The views
-were not read into a chip-level flow, and no chip-level timing or IR analysis
-was run.
+The clock tree script failed on the insertion. The scan, four-state, SLVT
+and utilization scripts passed, and so did the views, their check and the
+link report. ``scripts/power_corners.tcl`` started before sign-off had
+written the workload's activity and stopped at each corner on the missing
+file. It was run again for the three corners once the file was there.
 
-Release 1.4's figures come from one ``make signoff THREADS=13 ECO_CORES=14``
-from an empty build folder in a fresh clone of 6c16fdf, moved to 5e9d529
-during global routing (the two differ in documents, the record and
-``scripts/rtl_cosim.py``). It built release 1.3's database again, with its
-sign-off run, views and own scripts, then the ECO, its sign-off run with
-``signoff/wrp_parity.toml``, ``make views VIEWS_OF=parity`` and the own
-scripts on the ECO's database. The clock tree script failed on the insertion
-for both databases, and every other script and check passed.
+The lane pins' output hold in ``shift`` against the core tree's mean, the
+chain hops into and out of the link leaf and the one-session reading of
+``scan_link_clk`` come from OpenSTA sessions on the database of release 1.2,
+and were not repeated on final_07's database. The views were not read into a
+chip-level flow, and no chip-level timing or IR analysis was run.
