@@ -8,7 +8,7 @@ THREADS ?= 8
 -include flow/Makefile.flow
 
 .PHONY: help ci function early floorplan-check model signoff test place-landing views view-set own-checks eco \
-	eco-second eco-third release-signoff
+	eco-second eco-third eco-fourth release-signoff
 
 help:
 	@echo "make ci         landing checks: function, flow to placement, early sign-off, floorplan check"
@@ -16,7 +16,7 @@ help:
 	@echo "make model      Murphi models of the fence"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make signoff    every stage to GDS, the whole sign-off, the views and the own scripts"
-	@echo "make views      hand-off views and the link report of the released database (FLOW_VARIANT-eco-eco-eco), from"
+	@echo "make views      hand-off views and the link report of the released database (FLOW_VARIANT-eco-eco-eco-eco), from"
 	@echo "                its final database and sign-off's parasitics"
 
 # Check the RTL and bench
@@ -109,7 +109,7 @@ define timing_model
 	cp $(FLOW_RESULTS)-views-$(1)/wrp_$(1).lib $(VIEWS)/wrp_$(3).lib
 endef
 
-# make views builds the views of the released database, FLOW_VARIANT-eco-eco-eco, judged in build/signoff/wrp,
+# make views builds the views of the released database, FLOW_VARIANT-eco-eco-eco-eco, judged in build/signoff/wrp,
 # into build/views. view-set builds the views of FLOW_VARIANT itself.
 views:
 	$(MAKE) --no-print-directory view-set FLOW_VARIANT=$(RELEASE_VARIANT)
@@ -167,6 +167,8 @@ view-set:
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/wrp/$(ECO_VARIANT)
 ECO_CORES ?= 14
+# Settings of flow/eco.tcl for one round (empty: the first three rounds, as they ran in final_07)
+ECO_ARGS =
 
 eco:
 	@for file in $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(PARASITICS)/SS.spef $(PARASITICS)/FF.spef; do \
@@ -176,7 +178,7 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) WRP_ECO_SPEF=$(abspath $(PARASITICS)) \
-		RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+		$(ECO_ARGS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
 	for attempt in 1 2 3; do \
 		released=$$(cat $(ECO_RESULTS)/5_5_eco_released.txt 2>/dev/null | wc -l); \
 		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) $(FLOW_LATE) DETAILED_ROUTE_END_ITERATION=20 \
@@ -212,17 +214,24 @@ own-checks:
 # and the own scripts. Each ECO round is timed with the parasitics that the sign-off command extracts from the
 # database that it starts from (its parasitics check alone): the first repairs the routed database of
 # FLOW_VARIANT into FLOW_VARIANT-eco, the second repairs that one, with the wires of the first round's changes
-# routed and extracted, into FLOW_VARIANT-eco-eco, and the third repairs that one into FLOW_VARIANT-eco-eco-eco.
+# routed and extracted, into FLOW_VARIANT-eco-eco, the third repairs that one into FLOW_VARIANT-eco-eco-eco,
+# and the fourth that one into FLOW_VARIANT-eco-eco-eco-eco.
 # Each round's repair times the nets that it changes with estimates, and their routed wires take setup back:
-# in final_07 the first round read -0.5 ps estimated and -29.0 ps extracted, the second +3.2 ps and -14.1 ps;
-# each later round sees the wires of the one before. The whole sign-off then judges FLOW_VARIANT-eco-eco-eco.
+# in final_07 the first round read -0.5 ps estimated and -29.0 ps extracted, the second +3.2 ps and -14.1 ps,
+# the third +3.4 ps and -15.7 ps; each later round sees the wires of the one before. The fourth round
+# estimates wires at 1.25 times the platform's values per micron, makes no pin swaps and gives the capture
+# registers of its worst endpoints their SLVT flavor, and moves the cell of the worst path that sat far off it
+# (flow/eco.tcl says why for each). The whole sign-off then judges
+# FLOW_VARIANT-eco-eco-eco-eco.
 # The views come after sign-off because their parasitics are the ones that it extracted, and the own scripts
 # run beside them, with their log printed when they end. Every verdict is given.
 # The key of the stages to the final database is written first (stage reuse, above).
-RELEASE_VARIANT = $(FLOW_VARIANT)-eco-eco-eco
+RELEASE_VARIANT = $(FLOW_VARIANT)-eco-eco-eco-eco
+ECO_FOURTH_ARGS = WRP_ECO_WIRE_SCALE=1.25 WRP_ECO_SKIP_PIN_SWAP=1 WRP_ECO_CAPTURE_SLVT=1 WRP_ECO_MOVES=1
 PRE_ECO_OUT = $(SIGNOFF_OUT)-pre-eco
 ECO1_OUT = $(SIGNOFF_OUT)-eco1
 ECO2_OUT = $(SIGNOFF_OUT)-eco2
+ECO3_OUT = $(SIGNOFF_OUT)-eco3
 BRANCH_LOGS = build/logs
 
 signoff: final
@@ -242,6 +251,13 @@ eco-second:
 eco-third:
 	signoff run $(CONFIG) -D variant=$(ECO_VARIANT)-eco --only parasitics -j $(THREADS) --out $(ECO2_OUT)
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(ECO_VARIANT)-eco SIGNOFF_OUT=$(ECO2_OUT)
+	$(MAKE) --no-print-directory eco-fourth
+
+# The fourth ECO round on its own, from FLOW_VARIANT-eco-eco-eco's final database
+eco-fourth:
+	signoff run $(CONFIG) -D variant=$(ECO_VARIANT)-eco-eco --only parasitics -j $(THREADS) --out $(ECO3_OUT)
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(ECO_VARIANT)-eco-eco SIGNOFF_OUT=$(ECO3_OUT) \
+		ECO_ARGS='$(ECO_FOURTH_ARGS)'
 	$(MAKE) --no-print-directory release-signoff
 
 # The sign-off command on the released database, then its views and own scripts

@@ -87,6 +87,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
+# Whether two masters have one layout: the same outline and the same pin shapes on every layer. Cells of one
+# function and size in the three threshold-voltage flavors do, so a flavor swap keeps the cell where it stands
+# and every wire on it valid. Trial eco_01 rewired all 659 nets on changed cells, 109 of the 159 resized ones
+# flavor swaps, and the new wires took back most of what the repair had gained (ECO +0.7 ps, extracted -27.5 ps).
+set layouts {}
+proc master_layout {name} {
+  global layouts
+  if {![dict exists $layouts $name]} {
+    set master [[ord::get_db] findMaster $name]
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      set shapes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          lappend shapes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend pins [list [$mterm getName] [lsort $shapes]]
+    }
+    dict set layouts $name [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins]]
+  }
+  return [dict get $layouts $name]
+}
+proc same_layout {old new} {
+  return [expr {$old eq $new || [master_layout $old] eq [master_layout $new]}]
+}
+
 remove_fillers
 
 # Clock slew at the sinks: sign-off holds it to 60 ps at TT. A leaf's slew is mostly its wire's, which SS
@@ -234,6 +262,23 @@ utl::report "ECO: $gate_split clock gates over 72 ps at SS placed among their si
 # each net that it changes from the Steiner tree of its pins with rc.tcl's layer values, while every other net
 # keeps sign-off's parasitics.
 est::set_parasitics_src placement
+# WRP_ECO_WIRE_SCALE multiplies the signal wire resistance and capacitance per micron of those estimates
+# (default 1, the platform's values). Against sign-off's SS extraction of final_07's base-eco-eco-eco, a sample
+# of 2,118 signal nets (every 40th) read 1.13 times the estimate's wire capacitance at the median and 1.25 at
+# the upper quartile for the 119 nets estimated over 6 fF, 1.19 in sum; the two long nets of the worst path
+# read 1.27 and 1.62, and the third round's gain on that path was these two nets' estimates (12.0 and
+# 11.2 fF extracted, 9.5 and 6.9 estimated), re-estimated after pin swaps, not a faster cell.
+set wire_scale [expr {[info exists ::env(WRP_ECO_WIRE_SCALE)] ? double($::env(WRP_ECO_WIRE_SCALE)) : 1.0}]
+if {$wire_scale != 1.0} {
+  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set rc_text [read $rc_file]
+  close $rc_file
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> wire_res wire_cap]} {
+    utl::error FLW 6 "ECO: no signal wire values in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$wire_res * $wire_scale}] -capacitance [expr {$wire_cap * $wire_scale}]
+  utl::report "ECO: signal wire estimates at [format %.2f $wire_scale] times the platform's resistance and capacitance"
+}
 eco_report "with estimates for changed nets"
 
 # Scan clock at the fabric root. cts_pre.tcl repeats scan_clk from its west pin to each root's mux, and the
@@ -393,10 +438,103 @@ foreach inst [$block getInsts] {
     lappend held_flops $inst
   }
 }
+# WRP_ECO_CAPTURE_SLVT=1: the capture register of each setup endpoint under the repair's margin takes its SLVT
+# flavor, the same layout, so it keeps its place and wires; the SLVT flop's setup time is shorter. Held
+# registers (the link's) keep theirs. Hold on the paths that it launches, a few ps shorter, is left to the hold
+# repair below.
+set capture_swaps 0
+if {[info exists ::env(WRP_ECO_CAPTURE_SLVT)] && $::env(WRP_ECO_CAPTURE_SLVT)} {
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack eq "" || $slack >= 10.0} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base_name]} continue
+    set faster ${base_name}_ASAP7_75t_SL
+    if {[[ord::get_db] findMaster $faster] eq "NULL" || ![same_layout $master $faster]} continue
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    set after [get_property $pin slack_max]
+    if {$after <= $slack} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    utl::report "ECO: [get_full_name $cell] $master to $faster: [get_full_name $pin] setup [format %.1f $slack] to [format %.1f $after] ps"
+    incr capture_swaps
+  }
+}
+utl::report "ECO: $capture_swaps capture registers swapped to SLVT"
+
+# WRP_ECO_MOVES=1: named edits on the worst setup paths, read with sign-off's parasitics of final_07's
+# base-eco-eco-eco and, for the moves, with every net estimated (wires at 1.25 times the platform's values),
+# since a cell moved here is not timed again until its wires are routed.
+# - The worst path (l2_match_q[15] to reads_out_q[8], -15.7 ps at SS in sign-off, -10.4 ps with the capture
+#   register in SLVT) crosses 51 um from _081465_ (AO33x2, at x 158.2 um) west to _081466_ (OR4x2, at 107.1)
+#   and 40 um back east to its load _081482_ (at 146.6): 72.7 and 78.4 ps of cell delay and 18 ps of wire at
+#   SS. Moving _081466_ east along its row gave that path +11.0 ps at x 112, +41.2 at x 127 and +82.5 at
+#   x 142, while its other inputs, whose drivers lie at x 88 to 108, went from 20.7, 16.9 and 57.6 ps to
+#   12.4, 15.6 and 63.4. A trial round with this move alone read -6.4 ps at reads_out_q[8] once routed and
+#   extracted, on the next path from the same register (through _076204_ to _076244_ and rebuffer19520).
+# - On that path _076204_ (AO33x2, at 182.5,82.3) drives 36 um west to _076205_ (at 146.4,75.9): 56.5 ps at SS
+#   for 9.8 fF. Its input on the path comes from a BUFx6f at x 188.2. Moved to 168,80, that path gained
+#   11.2 ps with every net estimated, its other inputs kept 26.4 ps and more (29.9 for B1, whose driver
+#   stands at x 182.7), and to 161,78 it gained 15.7 ps and left A3 20.3. Moving the path's rebuffer19520
+#   west to east lost 4.6 to 9.0 ps, since its driver's other load stays where it is.
+# - That register's clock comes through the useful-skew buffer eco_skew_022431 (BUFx2, RVT) of an earlier
+#   round. HB1xp67 (RVT) in its place clocks it 3.2 ps later (363.3 ps at SS, against the latest register
+#   clock of core_clk at 372.9 ps), for +3.6 ps of setup at reads_out_q[8]; hold at its data input keeps
+#   48.1 ps and the paths that it launches 302 ps. A larger delay cell (HB2xp67, 378.0 ps) would pass the
+#   latest register clock, and so grow the tree's insertion and skew. No upsizing of a cell of that path
+#   gained setup with its wires as routed.
+# Each entry names the cell, its master and where it stood, so that a database other than the one it was
+# read from stops the round instead of changing another cell.
+set edits {}
+if {[info exists ::env(WRP_ECO_MOVES)] && $::env(WRP_ECO_MOVES)} {
+  set edits {
+    {move _081466_ OR4x2_ASAP7_75t_SL 107.1 77.0 140.0 77.0}
+    {move _076204_ AO33x2_ASAP7_75t_SL 182.5 82.3 168.0 80.0}
+    {swap eco_skew_022431 BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+  }
+}
+foreach edit $edits {
+  set name [lindex $edit 1]
+  set master [lindex $edit 2]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    utl::error FLW 7 "ECO: no cell $name of $master to edit"
+  }
+  lassign [$inst getLocation] x y
+  if {[lindex $edit 0] eq "move"} {
+    lassign [lrange $edit 3 end] from_x from_y to_x to_y
+    if {abs($x / double($dbu) - $from_x) > 0.05 || abs($y / double($dbu) - $from_y) > 0.05} {
+      utl::error FLW 7 "ECO: $name stands at [format %.1f,%.1f [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]], not at $from_x,$from_y"
+    }
+    $inst setLocation [expr {round($to_x * $dbu)}] [expr {round($to_y * $dbu)}]
+    utl::report "ECO: $name ($master) moved from $from_x,$from_y to $to_x,$to_y"
+  } else {
+    set to [lindex $edit 3]
+    set sinks [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]] -filter "direction == input"]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
+    foreach sink $sinks {
+      set arrival [get_property $sink arrival_max_rise]
+      if {$arrival > $latest - 3.0} {
+        utl::error FLW 7 "ECO: $name as $to clocks [get_full_name $sink] at [format %.1f $arrival] ps, over 3 ps short of the latest register clock ([format %.1f $latest] ps)"
+      }
+      utl::report "ECO: $name $master to $to: [get_full_name $sink] clocked at [format %.1f $arrival] ps"
+    }
+  }
+}
+
 repair_design_helper
 # Setup is repaired to 10 ps over zero, for what the estimate of a changed net leaves out: final_06's second
 # round read +5.5 ps with estimates and -2.2 ps once its 62 nets were routed and extracted
 set ::env(SETUP_SLACK_MARGIN) 10
+# WRP_ECO_SKIP_PIN_SWAP=1 keeps the repair from swapping the inputs of a cell: each swap rewires two nets, which
+# are then estimated, and in final_07's third round the six swaps on the worst path read 15 ps of gain that
+# the routed and extracted database did not have (-14.1 ps before, -15.7 ps after)
+if {[info exists ::env(WRP_ECO_SKIP_PIN_SWAP)] && $::env(WRP_ECO_SKIP_PIN_SWAP)} {
+  set ::env(SKIP_PIN_SWAP) 1
+}
 repair_timing_helper -setup
 foreach inst $held_flops {
   $inst setDoNotTouch 0
@@ -409,34 +547,6 @@ foreach inst $held_flops {
   $inst setDoNotTouch 1
 }
 eco_report after
-
-# Whether two masters have one layout: the same outline and the same pin shapes on every layer. Cells of one
-# function and size in the three threshold-voltage flavors do, so a flavor swap keeps the cell where it stands
-# and every wire on it valid. Trial eco_01 rewired all 659 nets on changed cells, 109 of the 159 resized ones
-# flavor swaps, and the new wires took back most of what the repair had gained (ECO +0.7 ps, extracted -27.5 ps).
-set layouts {}
-proc master_layout {name} {
-  global layouts
-  if {![dict exists $layouts $name]} {
-    set master [[ord::get_db] findMaster $name]
-    set pins {}
-    foreach mterm [$master getMTerms] {
-      set shapes {}
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          set layer [$box getTechLayer]
-          lappend shapes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      lappend pins [list [$mterm getName] [lsort $shapes]]
-    }
-    dict set layouts $name [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins]]
-  }
-  return [dict get $layouts $name]
-}
-proc same_layout {old new} {
-  return [expr {$old eq $new || [master_layout $old] eq [master_layout $new]}]
-}
 
 # Legalize the new, resized and moved cells around the others, which are locked where they stand
 set status {}

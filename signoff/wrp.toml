@@ -2,10 +2,11 @@ include = "signoff/wrp.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's variant to judge: make signoff builds "base" and its three post-route ECO rounds, "base-eco",
-# "base-eco-eco" and "base-eco-eco-eco", which sign-off judges; a trial is judged with -D variant=NAME
+# The flow's variant to judge: make signoff builds "base" and its four post-route ECO rounds, "base-eco",
+# "base-eco-eco", "base-eco-eco-eco" and "base-eco-eco-eco-eco", which sign-off judges; a trial is judged
+# with -D variant=NAME
 [vars]
-variant = "base-eco-eco-eco"
+variant = "base-eco-eco-eco-eco"
 
 [files]
 synth = "build/flow/results/asap7/wrp/$variant/1_2_yosys.v"
