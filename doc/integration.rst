@@ -8,38 +8,47 @@ forwarded DDR lanes. The behavior at every port and register is in the
 Helsingor-WRP interface, and the derivation of the sizes and margins is in
 the Helsingor-WRP specification.
 
-Every figure on this page comes from final_07 (variant
-``base-eco-eco-eco``, runs/final_07.rst), unless it names another run. Its
-routed database is variant ``base`` of final_06, which was built from an
-empty build folder at commit dce7143. Three post-route ECO rounds, each made
+Every figure on this page comes from final_08 (variant
+``base-eco-eco-eco-eco``, runs/final_08.rst), unless it names another run.
+Its routed database is variant ``base`` of final_06, which was built from an
+empty build folder at commit dce7143. Four post-route ECO rounds, each made
 by ``make eco`` and timed with the parasitics that sign-off extracted from
 the database that the round starts from, repaired it into
-``base-eco-eco-eco`` with the ECO script of commit 445fea4. Sign-off and the
-views ran at commit be62153, whose ECO script is the same. The RTL is frozen
-at e7158f8, which mends six faults of release 1.4's RTL against the
-interface and carries odd lane parity itself (the README, RTL freeze).
+``base-eco-eco-eco-eco``. The first three rounds were made with the ECO
+script of commit 445fea4 and the fourth with that of commit 7a584a5, which
+leaves the settings of the first three as they were. Sign-off, the views and
+the own scripts ran with the scripts of commit 7a584a5. The RTL is frozen at
+e7158f8, which mends six faults of release 1.4's RTL against the interface
+and carries odd lane parity itself (the README, RTL freeze).
 
 The ECO gives each lane clock's output buffer the RVT flavor, which centres
 the lane data on its clock. It places every clock gate whose registers see
 more than 72 ps of slew at SS among those registers, with a copy of the gate
 for a second cluster, and delays the chain heads on the register-port and
 fabric trees. It then clocks the capture registers of the worst setup paths
-later through a BUFx2 (useful skew) and repairs setup and hold.
+later through a BUFx2 (useful skew) and repairs setup and hold. The fourth
+round estimates wires at 1.25 times the platform's resistance and
+capacitance per micron and makes no pin swaps. It gives the capture
+registers of the setup endpoints with less than 10 ps of slack their SLVT
+flavor in place, moves two cells on the worst tag-table paths nearer their
+loads, and clocks ``u_sched.u_tags.reads_out_q[8]`` through an HB1xp67 in
+place of its BUFx2.
 
-The sign-off run on final_07 gave SIGNOFF FAIL, so this database is not
-signed off, and release 1.4 (commit 5e9d529, runs/release_1_4.rst), from the
-RTL before the mends, remains the signed-off database. Its slack check failed on setup at SS in ``func`` and no other
-check failed (see `Open items`_). One project target that the sign-off
-command does not measure, the ``core_clk`` insertion, is also missed.
+The sign-off run of final_08 (``signoff run signoff/wrp.toml --record
+-j 13``) gave SIGNOFF PASS, with 28 checks passed and six that had nothing
+to judge (frozen, antenna, rebuilt, levels, faults and record). One project
+target that the sign-off command does not measure, the ``core_clk``
+insertion, is missed (see `Open items`_).
 
 Views
 -----
 
-``make views`` writes the views of the released database (variant
-``base-eco-eco-eco``) into ``build/views``. It expects the final database and
-the parasitics that the sign-off command extracted from it
-(``build/signoff/wrp``), and stops if either is missing. ``make signoff`` runs
-it after its sign-off run. Views are build products and are not committed.
+``make views`` writes the views of the final database (variant
+``base-eco-eco-eco-eco``) into ``build/views``. It expects the final
+database and the parasitics that the sign-off command extracted from it
+(``build/signoff/wrp``), and stops if either is missing. ``make signoff``
+runs it after its sign-off run. Views are build products and are not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +120,7 @@ LEF pins against their edges and layers, the obstructions on M1 to M7 and the
 supply pins on M9, the voltage of each model, that each lane clock is timed
 from ``core_clk``, that a clock-to-output arc is slowest at SS and fastest at
 FF, and that each SDC reads without a warning in a fresh OpenSTA session that
-has only the SS cell libraries, ``wrp.v`` and the SDC. For final_07 the
+has only the SS cell libraries, ``wrp.v`` and the SDC. For final_08 the
 check passed, and the arc from ``core_clk`` to ``lnk_d0[0]`` at 5.76 fF read
 366.7 ps at SS, 256.5 ps at TT and 193.2 ps at FF (rising output). On the
 views of final_01, given a LEF with VDD moved to M8, a TT model copied from
@@ -189,12 +198,12 @@ The clock trees inside the block are built and propagated. The chip's tree
 must deliver each clock to the block's pin early enough that the block's
 registers are clocked together with the chip registers that they talk to,
 that is, balanced to the insertion below. These are the figures that the
-timing models of final_07 carry as the ``min_clock_tree_path`` and
+timing models of final_08 carry as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of a rising edge, from the clock pin without a
 driving cell. The early end of ``core_clk`` is the link's own leaf, which
-leads the mean register arrival by 72.1 ps on purpose (see `Link`_). The
+leads the mean register arrival by 72.2 ps on purpose (see `Link`_). The
 specification bounds that lead at 40 to 300 ps. At SS the block's registers
-that talk to the chip sit within 26.0 ps of the mean arrival of their clock's
+that talk to the chip sit within 25.2 ps of the mean arrival of their clock's
 registers on ``core_clk`` (the latest is the output FIFO's
 ``u_ofifo.pack_pixel[9]``), within 28.5 ps on ``fab_clk`` and within 1.8 ps
 on ``reg_clk``. Sign-off holds them to 5% of the clock period. The port
@@ -208,9 +217,9 @@ budgets count from the mean (see `Port budgets`_).
      - TT, ps
      - FF, ps
    * - ``core_clk``
-     - 234.2 to 352.2
+     - 234.2 to 352.3
      - 166.4 to 286.1
-     - 127.3 to 251.4
+     - 127.3 to 251.5
    * - ``fab_clk``
      - 213.4 to 287.4
      - 167.1 to 224.6
@@ -222,8 +231,8 @@ budgets count from the mean (see `Port budgets`_).
 
 The specification's targets are 350 ps of insertion and 80 ps of skew on
 ``core_clk`` at SS. Measured from the port through its BUFx4 and with the
-5% derates, final_07 meets the skew (74.8 ps) and misses the insertion
-(372.9 ps, see `Open items`_).
+5% derates, final_08 meets the skew (74.9 ps) and misses the insertion
+(373.0 ps, see `Open items`_).
 
 Setup uncertainty is 25 ps on ``core_clk`` and the lane clocks, and 3% of the
 period on the others. Hold uncertainty is 8 ps. Every crossing between
@@ -299,8 +308,8 @@ flops and the 3 lane dividers, and serves the lane pins. At the chip level you
 only see ``scan_clk``.
 
 The mean register arrivals that the budgets count from, with the BUFx4 in
-front of the clock port, are written at the head of each SDC. For final_07
-they are ``core_clk`` 312.2 ps at SS and 216.7 ps at FF, ``fab_clk`` 247.5 ps
+front of the clock port, are written at the head of each SDC. For final_08
+they are ``core_clk`` 312.3 ps at SS and 216.8 ps at FF, ``fab_clk`` 247.5 ps
 and 161.9 ps, and ``reg_clk`` 120.8 ps and 77.8 ps in ``func``. In ``shift``
 they are these.
 
@@ -359,7 +368,7 @@ mesh beats, about 770 fab cycles, at each warp start, and LEAD must then cover
 the band's first fetch including that wait. The lens case keeps its deadline
 up to 376 fab cycles (471 ns) and its warp within 36,000 core cycles up to 158
 fab cycles (198 ns), which are the reference model's figures. The testbench's
-``workload`` run in the sign-off of final_07 measured 35,137 core cycles a
+``workload`` run in the sign-off of final_08 measured 35,137 core cycles a
 band at a 125 ns round trip. The fabric requirement for a chip is therefore
 188 ns, and the throughput limit of the meshes that the chip uses.
 
@@ -384,7 +393,7 @@ The block places every data edge within ±40 ps of its lane clock's edge at
 the pins, at SS and FF. ``scripts/link_skew.py`` measures every data wire
 against its lane clock, for each pairing of data and clock edges, with the
 extracted parasitics that sign-off read, and ends with a PASS or FAIL line.
-For final_07 it gave PASS:
+For final_08 it gave PASS:
 
 .. list-table::
    :header-rows: 1
@@ -413,14 +422,14 @@ For final_07 it gave PASS:
 The lane clocks lie within 1.7 ps of each other at SS and 1.5 ps at FF. The
 offsets include the 5% derates and leave out the clock uncertainty. With the
 25 ps setup and 8 ps hold uncertainty that the constraints add on top, data
-minus clock must lie between −32 ps and +15 ps. At SS final_07 keeps
+minus clock must lie between −32 ps and +15 ps. At SS final_08 keeps
 2.0 ps to the first (−30.0 ps) and 2.1 ps to the second (+12.9 ps), which are
 the hold and setup slacks that sign-off reports at the lane outputs. The RVT
 output buffers of the lane clocks, which the post-route ECO sets, centre the
 data in this range. The insertion counts from the ``core_clk`` edge at its
 port, through the BUFx4 that the constraints place in front of the port, and
 runs from early to late with the derates. The specification's target for it
-is 420 ps at SS, which final_07 meets. Any difference in length between a
+is 420 ps at SS, which final_08 meets. Any difference in length between a
 lane's data and clock routes in the chip comes out of the PHY's margin.
 
 Given final_01's SPEF with 50 fF added to the pin node of ``lnk_d0[0]``,
@@ -517,7 +526,7 @@ are asserted. Shift is timed at 100 MHz by the ``shift`` SDC.
 The chains are stitched by the flow after global placement and ordered by
 clock arrival once the tree is built, so their order is that of the final
 netlist. ``scripts/scan_flush.py`` traced them in the final netlist of
-final_07 (``wrp.v``) and shifted a pattern through all 16 (16 of 16 pass,
+final_08 (``wrp.v``) and shifted a pattern through all 16 (16 of 16 pass,
 14,408 scan flops).
 
 .. list-table::
@@ -554,7 +563,7 @@ scan output of its launch flop and each ``lnk_clkN`` pin that of its lane
 divider, because the dividers shift chain data too, so no lane clock runs.
 Nothing outside the block may capture the lane pins in ``shift``. The
 ``shift`` SDC times them from ``scan_link_clk``, the clock of the link leaf
-that launches them (see `Port budgets`_). In final_07 sign-off meets their
+that launches them (see `Port budgets`_). In final_08 sign-off meets their
 output hold by 45.2 ps at FF and 96.2 ps at SS. With the core tree's mean as
 the reference they read −23.8 ps at FF, in a one-corner OpenSTA session with
 sign-off's parasitics on the database of release 1.2. In that session the
@@ -580,10 +589,10 @@ with every pin annotated.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, final_07, sign-off, TT
+   * - Figure, final_08, sign-off, TT
      - Value
    * - total power
-     - 158.4 mW
+     - 158.5 mW
    * - of which macros
      - 128.6 mW (estimate)
    * - of which the clock network
@@ -606,9 +615,9 @@ each 256 × 64 and 2.5 mW for each 64 × 256 at full rate. For the chip's power
 budget, take about 59.7 mW at TT on this workload, which is sign-off's total
 less the power of the Liberty views.
 
-The IR drop was computed at 158.4 mW, so it is a conservative estimate. The
+The IR drop was computed at 158.5 mW, so it is a conservative estimate. The
 grid is sized for 166 mW (the specification, Power grid), which keeps the drop
-of final_07 inside 3% on both rails.
+of final_08 inside 3% on both rails.
 
 ``scripts/power_corners.tcl``, which ``make own-checks`` runs, gives the
 block's power at SS, TT and FF. It uses the same activity and sign-off's
@@ -618,34 +627,34 @@ of their Liberty views.
 .. list-table::
    :header-rows: 1
 
-   * - final_07, mW
+   * - final_08, mW
      - SS
      - TT
      - FF
    * - logic, internal
-     - 17.403
-     - 20.098
-     - 27.288
+     - 17.410
+     - 20.102
+     - 27.294
    * - logic, switching
      - 7.418
      - 9.496
      - 12.131
    * - logic, leakage
-     - 1.748
-     - 0.245
-     - 0.151
+     - 1.754
+     - 0.246
+     - 0.152
    * - of which the clock network
-     - 12.277
-     - 13.650
+     - 12.276
+     - 13.649
      - 18.692
    * - macros, the specification's figures
      - 29.800
      - 29.800
      - 29.800
    * - block
-     - 56.369
-     - 59.638
-     - 69.370
+     - 56.382
+     - 59.644
+     - 69.377
 
 The clock network is a share of the three logic rows and is not added again.
 The three SPEF files are one extraction, so the corners differ only through
@@ -656,34 +665,43 @@ corner.
 Open items
 ----------
 
-The slack check of final_07's sign-off run failed on setup at SS in
-``func``. Six of 31,454 endpoints miss, by 30.1 ps in all, and every one of
-them is launched from the tag table's ``u_sched.u_tags.l2_match_q[15]``.
+Setup and hold are met in both modes at every corner. The smallest margins
+of final_08 in sign-off are these.
 
 .. list-table::
    :header-rows: 1
+   :widths: 50 22 28
 
-   * - Endpoint in ``u_sched.u_tags``
-     - Setup slack at SS, ps
-   * - ``reads_out_q[8]``
-     - −15.7
-   * - ``reads_out_q[6]``
-     - −6.2
-   * - ``requested_q[67]``
-     - −3.5
-   * - ``requested_q[49]``
-     - −2.6
-   * - ``requested_q[1]``
-     - −1.5
-   * - ``reads_out_q[7]``
-     - −0.6
+   * - Path
+     - Mode and corner
+     - Slack, ps
+   * - setup, ``u_sched.u_tags.l2_match_q[15]`` to
+       ``u_sched.u_tags.reads_out_q[8]``
+     - ``func``, SS
+     - +4.6
+   * - output setup, ``lnk_d1[4]``
+     - ``func``, SS
+     - +2.1
+   * - hold, ``u_sched.u_tags.requested_q[23]`` to
+       ``u_sched.u_tags.filled_q[341]``
+     - ``func``, SS
+     - +20.7
+   * - output hold, ``lnk_d0[1]``
+     - ``func``, SS
+     - +2.0
+   * - hold, ``u_blend.a_addr[0]`` to ``addr_in[0]`` of the basis SRAM
+       ``u_blend.g_basis[3].u_basis.u_macro``
+     - both modes, FF
+     - +4.5 (estimate)
+   * - output hold, ``axi_araddr[32]``
+     - ``shift``, FF
+     - +4.7
 
-Of the other checks, 27 passed and six had nothing to judge. The passed ones
+The hold at the basis SRAM is an estimate because the SRAM has a typical
+view only. Setup in ``shift`` keeps at least 3.98 ns. The passed checks
 include the clock checks (clock slew 52.9 ps at TT against 60 ps), routing,
 DRC, LVS, IR drop, the bench on the RTL and the netlists, equivalence, rtl
 (7 of 7 items), mutants and coverage.
-Release 1.4 (commit 5e9d529, runs/release_1_4.rst), built from the RTL before
-the mends, gave SIGNOFF PASS on both of its configurations.
 
 One project target that the sign-off command does not measure stands in
 ``signoff/pending``.
@@ -693,50 +711,45 @@ One project target that the sign-off command does not measure stands in
    :widths: 22 78
 
    * - Item
-     - Figure in final_07
+     - Figure in final_08
    * - clock tree
-     - ``core_clk`` insertion 372.9 ps against 350 ps, with the skew (74.8 ps)
+     - ``core_clk`` insertion 373.0 ps against 350 ps, with the skew (74.9 ps)
        inside 80 ps (``scripts/clock_tree.py`` at SS on the flow's extraction,
        with the port's BUFx4). Lane clocks 394.9 to 396.5 ps meet 420 ps
 
-Setup is met in ``shift`` at every corner and in ``func`` at TT and FF. Hold
-is met in both modes at every corner. The lane outputs keep +2.1 ps of setup
-(``lnk_d1[4]``) and +2.0 ps of hold (``lnk_d0[1]``) at SS. The worst hold
-elsewhere is +4.5 ps at FF in both modes, at the address input of the basis
-SRAM ``u_blend.g_basis[3].u_basis.u_macro``, which is an estimate because
-the SRAM has a typical view only. In ``shift`` the worst output hold is
-+5.2 ps at FF (``axi_araddr[32]``). The own scan, four-state, utilization
-(58.4%) and SLVT share (12.4%) scripts pass on final_07.
+The own scan, four-state, utilization (58.4%) and SLVT share (12.4%) scripts
+pass on final_08.
 
 The equiv check proves the final netlist equal to the synthesized netlist.
 ``scripts/rtl_cosim.py``, which runs the RTL and the final netlist in
-lockstep, was not run on final_07. It last passed on release 1.2's final
+lockstep, was not run on final_08. It last passed on release 1.2's final
 netlist (16,703 core cycles, no mismatch).
 
 What was run
 ------------
 
-The figures of final_07 do not come from one ``make signoff``. The run
+The figures of final_08 do not come from one ``make signoff``. The run
 reused final_06's stages to the routed database of ``base``, which were built
 from an empty build folder at commit dce7143, because no file that the stage
-key reads has changed since. The three ECO rounds ran as ``make eco`` with
-``ECO_CORES=14``. The first was timed with the parasitics that sign-off had
-extracted from ``base`` in final_06, the second with those of a
-parasitics-only sign-off run on ``base-eco``, and the third with those of a
-sign-off run on ``base-eco-eco`` that was stopped once the third round had
-its database. ``signoff run signoff/wrp.toml --record -j 13 -D
-variant=base-eco-eco-eco`` then judged the final database at commit
-be62153. Once its parasitics check had passed, ``make views`` and ``make
-own-checks FLOW_VARIANT=base-eco-eco-eco`` ran beside it.
+key reads has changed since. It also reused final_07's three ECO rounds from
+the same build folder. Of those, the first was timed with the parasitics
+that sign-off had extracted from ``base`` in final_06, the second with those
+of a parasitics-only sign-off run on ``base-eco``, and the third with those
+of a sign-off run on ``base-eco-eco`` that was stopped once the third round
+had its database. The fourth round ran as ``make eco`` with
+``ECO_CORES=14``, timed with the parasitics of final_07's sign-off run on
+``base-eco-eco-eco``. ``signoff run signoff/wrp.toml --record -j 13`` then
+judged ``base-eco-eco-eco-eco``, the variant that the configuration names,
+and ``make views`` and ``make own-checks FLOW_VARIANT=base-eco-eco-eco-eco``
+ran beside it.
 
 The clock tree script failed on the insertion. The scan, four-state, SLVT
 and utilization scripts passed, and so did the views, their check and the
-link report. ``scripts/power_corners.tcl`` started before sign-off had
-written the workload's activity and stopped at each corner on the missing
-file. It was run again for the three corners once the file was there.
+link report. ``scripts/power_corners.tcl`` was run for the three corners
+once sign-off had written the workload's activity.
 
 The lane pins' output hold in ``shift`` against the core tree's mean, the
 chain hops into and out of the link leaf and the one-session reading of
 ``scan_link_clk`` come from OpenSTA sessions on the database of release 1.2,
-and were not repeated on final_07's database. The views were not read into a
+and were not repeated on final_08's database. The views were not read into a
 chip-level flow, and no chip-level timing or IR analysis was run.

@@ -3,9 +3,9 @@ Runs
 
 Each run that decided something has a record here. Figures are at SS 0.63 V
 100 C in func with placement parasitics unless the record says otherwise.
-``signoff.csv`` is generated: ``signoff run --record`` wrote it from release
-1.0's database (runs/release_1_0.rst), and the sign-off command's record check
-compares later runs with it. Its ``wrp-parity`` rows, for the parity ECO's
+``signoff.csv`` is generated: ``signoff run --record`` wrote its ``wrp``
+rows from final_08's database (runs/final_08.rst), and the sign-off
+command's record check compares later runs with it. Its ``wrp-parity`` rows, for the parity ECO's
 configuration, were written by parity_03's run.
 
 .. list-table::
@@ -371,3 +371,12 @@ configuration, were written by parity_03's run.
      - 0 router violations; DRC, LVS pass
      - 78,544 cells synthesized
      - port skew and clock slew pass with the gates at their registers; setup fails (-15.7 ps, reads_out_q[8], 6 endpoints) after the third round's pin swaps were routed
+   * - final_08
+     - final_07's ``base-eco-eco-eco``, a fourth ECO round (estimates at 1.25 times the platform's wire values, no pin swaps, SLVT capture registers, two cell moves and a delay cell on the worst path), sign-off of ``base-eco-eco-eco-eco``
+     - +4.6 at SS in sign-off; lane outputs +2.1
+     - 0
+     - met in sign-off (+2.0 ps)
+     - none; 699,836 um of wire in sign-off
+     - 0 router violations; DRC, LVS pass
+     - 78,524 cells synthesized
+     - SIGNOFF PASS, 28 checks; the layout of the RTL frozen at e7158f8

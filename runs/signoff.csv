@@ -1,19 +1,19 @@
 name,figure,value
-wrp,bench_band_cycles,35174
-wrp,cell_area_um2,13052.9
+wrp,bench_band_cycles,35137
+wrp,cell_area_um2,13029.8
 wrp,core_area_um2,39508.8
 wrp,die_area_um2,41292.4
-wrp,excepted_endpoints,2464
+wrp,excepted_endpoints,2468
 wrp,exceptions,17
-wrp,hold_slack_ns,0.002077
+wrp,hold_slack_ns,0.001969
 wrp,max_delays_ns,0.8417
 wrp,multicycles,-1
 wrp,period_ns,0.8417
-wrp,power_mw,158.364
-wrp,setup_slack_ns,0.000775
-wrp,synth_cells,78408
-wrp,timed_endpoints,63153
-wrp,wire_length_um,697781
+wrp,power_mw,158.453
+wrp,setup_slack_ns,0.002135
+wrp,synth_cells,78524
+wrp,timed_endpoints,63252
+wrp,wire_length_um,699836
 wrp-parity,bench_band_cycles,35174
 wrp-parity,cell_area_um2,13053.2
 wrp-parity,core_area_um2,39508.8
